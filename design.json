@@ -3,6 +3,7 @@
   "files": [
     "rtl/bgd_sync.sv",
     "rtl/bgd_reset_sync.sv",
+    "rtl/bgd_port_flag.sv",
     "rtl/bgd_clock_mux.sv",
     "rtl/bgd_clock_gate.sv",
     "rtl/bgd_sram_256x128.sv",

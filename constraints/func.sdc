@@ -60,8 +60,10 @@ set_output_delay {*}$host_clock -max 1250 $host_outputs
 set_output_delay {*}$host_clock -min 0 $host_outputs
 
 # Resets
-# The reset ports are asynchronous and each is sampled only by its reset synchronizers, so they take the
-# crossing bound of one core_clk period and no hold check. The input delays only give their paths a clock.
+# The reset ports are asynchronous. They reach their synchronizers and the asynchronous set and reset pins of
+# the port flags, where recovery is checked, and hresetn also resets the AHB subordinate directly, because the
+# manager releases it on an hclk edge. Every path takes the crossing bound of one core_clk period and no hold
+# check. The input delays only give the paths a clock.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock bb_clk 0 [get_ports bb_rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]

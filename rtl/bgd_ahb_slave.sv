@@ -95,12 +95,20 @@ module bgd_ahb_slave (
             ahb_hresp <= 1'b1;
           end else if (!ack_sync) begin
             state <= BUS_CROSS;
-            req <= 1'b1;
           end
         end
 
+        // The request rises one edge after the write data is taken. An hresetn that falls at the capturing edge
+        // is then seen by every register at the next one, and the request never rises.
         BUS_CROSS: begin
-          if (ack_sync) begin
+          if (!req) begin
+            if (core_in_reset) begin
+              state <= BUS_ERROR;
+              ahb_hresp <= 1'b1;
+            end else begin
+              req <= 1'b1;
+            end
+          end else if (ack_sync) begin
             state <= BUS_IDLE;
             req <= 1'b0;
             ahb_hreadyout <= 1'b1;

@@ -202,10 +202,12 @@ module bgd_async_fifo #(
     rd_gray <= to_gray(rd_count_next);
   end
 
-  // Acknowledge only outside reset, so the port stays closed until the core logic runs again
+  // The acknowledge is held high while the core is in reset. The write side then finishes its flush, drops the
+  // request and waits in PORT_WAIT for the acknowledge to fall, which only the running core logic can do, so the
+  // port cannot reopen before the core has left reset.
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
-      flush_ack <= 1'b0;
+      flush_ack <= 1'b1;
       rd_request_seen <= 1'b1;
       rd_flush <= 1'b0;
     end else begin

@@ -64,6 +64,7 @@ module bgd_csr (
   host_state_t  state;
   logic         req_sync;
   logic         request_dropped;
+  logic         request_armed;
   logic         access_write;
   logic [15:2]  access_addr;
   logic [31:0]  access_wdata;
@@ -93,6 +94,8 @@ module bgd_csr (
   assign is_flow_valid = (access_addr[15:6] == 10'h004);
 
   // Host access sequence
+  // The AHB side may power up with its request high and a random address while hclk is still stopped. A request
+  // is therefore served only once it has been seen low after this block's own reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= HOST_IDLE;
@@ -100,12 +103,16 @@ module bgd_csr (
       dyn_req <= 1'b0;
       sta_req <= 1'b0;
       request_dropped <= 1'b0;
+      request_armed <= 1'b0;
     end else begin
+      if (!req_sync)
+        request_armed <= 1'b1;
+
       case (state)
         HOST_IDLE: begin
           ack <= 1'b0;
           request_dropped <= 1'b0;
-          if (req_sync && !ack)
+          if (req_sync && request_armed && !ack)
             state <= HOST_DECODE;
         end
 

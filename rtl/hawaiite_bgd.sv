@@ -126,31 +126,40 @@ module hawaiite_bgd #(
     .rst         (bb_core_rst)
   );
 
-  bgd_reset_sync #(.STAGES(2)) u_host_reset (
-    .clk         (host_clock),
-    .rst_n_async (hresetn),
-    .rst         (host_rst)
-  );
+  // The AHB manager releases hresetn on an hclk edge, so the subordinate takes it as a synchronous reset and
+  // can serve an address phase in the first cycle after the release.
+  assign host_rst = ~hresetn;
 
   // Handshakes at the ports
-  // Each reset port holds its interface's handshake outputs idle from the instant it falls, because the
-  // synchronized resets act only some edges later. The logic takes the same gated handshake, so that a beat or
-  // transfer counts on both sides or on neither.
-  logic carrier_port_enable;
+  // A port flag is set by its reset port at once, through an asynchronous set, and cleared by the interface's
+  // clock. It holds the handshake outputs idle from the instant the port falls, before any clock has run.
+  // Only the egress and AHB outputs and eg_tready use the flags. The carrier ports have none, because the FIFO
+  // write side must decide every beat on bb_clk edges alone: a ready closed between edges would refuse a beat
+  // that the write side still takes.
+  logic egress_closed;
+  logic host_closed;
   logic egress_valid;
   logic egress_ready;
-  logic host_select;
   logic host_readyout;
   logic host_resp;
 
-  assign carrier_port_enable = bb_rst_n & core_rst_n;
+  bgd_port_flag #(.STAGES(2)) u_egress_flag (
+    .clk         (core_clock),
+    .rst_n_async (core_rst_n),
+    .closed      (egress_closed)
+  );
 
-  assign eg_tvalid    = egress_valid & core_rst_n;
-  assign egress_ready = eg_tready & core_rst_n;
+  bgd_port_flag #(.STAGES(1)) u_host_flag (
+    .clk         (host_clock),
+    .rst_n_async (hresetn),
+    .closed      (host_closed)
+  );
 
-  assign ahb_hreadyout = host_readyout | ~hresetn;
-  assign ahb_hresp     = host_resp & hresetn;
-  assign host_select   = ahb_hsel & hresetn;
+  assign eg_tvalid    = egress_valid & ~egress_closed;
+  assign egress_ready = eg_tready & ~egress_closed;
+
+  assign ahb_hreadyout = host_readyout | host_closed;
+  assign ahb_hresp     = host_resp & ~host_closed;
 
   // Carrier ports as arrays
   logic [3:0]        carrier_valid;
@@ -209,11 +218,8 @@ module hawaiite_bgd #(
   for (genvar carrier = 0; carrier < 4; carrier++) begin : g_carrier
     logic        rx_valid;
     logic        write_ready;
-    logic        rx_ready;
     logic [94:0] rx_data;
     logic        port_open;
-
-    assign rx_ready = write_ready & carrier_port_enable;
 
     bgd_carrier_rx u_rx (
       .clk        (bb_clock),
@@ -227,7 +233,7 @@ module hawaiite_bgd #(
       .car_seq    (carrier_seq[carrier]),
       .car_flow   (carrier_flow[carrier]),
       .fifo_valid (rx_valid),
-      .fifo_ready (rx_ready),
+      .fifo_ready (write_ready),
       .fifo_data  (rx_data),
       .fifo_open  (port_open)
     );
@@ -334,7 +340,7 @@ module hawaiite_bgd #(
   bgd_ahb_slave u_ahb (
     .clk           (host_clock),
     .rst           (host_rst),
-    .ahb_hsel      (host_select),
+    .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (ahb_hwrite),

@@ -83,47 +83,32 @@ reason = "read data is held by the register block from before it raises host_ack
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.asserted", "u_bb_core_reset.asserted"]
+to = ["u_core_reset.asserted", "u_bb_core_reset.asserted", "u_egress_flag.*"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through a synchronizer in core_clk and in bb_clk"
+reason = "asynchronous core reset, released through a synchronizer in core_clk and in bb_clk, and setting the egress port flag at once through its asynchronous set"
 
 [[crossing]]
 scheme = "reset"
 from = ["bb_rst_n"]
 to = ["u_bb_reset.asserted"]
 modes = ["func"]
-reason = "asynchronous carrier reset, released through a synchronizer in bb_clk"
+reason = "asynchronous carrier reset, asserted and released through a synchronizer in bb_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_host_reset.asserted"]
+to = ["u_host_flag.*"]
 modes = ["func"]
-reason = "asynchronous AHB reset, released through a synchronizer in hclk"
+reason = "asynchronous AHB reset, setting the AHB port flag at once through its asynchronous set"
 
-# Handshake gates: each reset port forces its interface's handshake idle at once, and the logic takes the
-# same gated handshake, so the raw port also reaches the registers that count beats. Those registers enter
-# reset within the minimum reset length, and a beat at an edge within the bound may be seen by one side only.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "bb_rst_n"]
-to = ["g_carrier*"]
-modes = ["func"]
-reason = "the carrier write ready is gated by bb_rst_n and core_rst_n, so the FIFO write side sees the port's handshake; these registers are reset by the same ports within their minimum reset length"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_egress*", "eg_tdata", "eg_tkeep", "eg_tlast", "eg_tuser", "egress_valid"]
-modes = ["func"]
-reason = "eg_tready is gated by core_rst_n, so the egress output stage counts only beats that the port offered; the stage enters reset 18 core_clk edges later"
-
+# The AHB manager releases hresetn on an hclk edge, so the subordinate takes it as a synchronous reset and can
+# serve an address phase in the first cycle after the release.
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb*", "host_*"]
 modes = ["func"]
-reason = "ahb_hsel is gated by hresetn, so no address phase is taken while the AHB reset is low; the subordinate enters reset 2 hclk edges later"
+reason = "hresetn is the AHB subordinate's synchronous reset; the manager asserts it at any time and releases it on an hclk edge, and the subordinate's request to the core rises one edge after the write data is taken, so a fall at that edge never raises it"
 
 [[crossing]]
 scheme = "reset"

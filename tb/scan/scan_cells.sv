@@ -14,6 +14,17 @@
     always @(posedge CLK) QN <= #0.02 (CLK === 1'b1) ? ~D : 1'bx; \
   endmodule
 
+// The asynchronous set and reset also act as levels, since a reset low from time 0 gives no edge to wait for.
+`define SET_RESET_FLOP(name) \
+  module name (output QN, input D, input CLK, input SETN, input RESETN); \
+    reg state; \
+    always @(posedge CLK or negedge SETN or negedge RESETN) \
+      if (!RESETN) state <= #0.02 1'b1; \
+      else if (!SETN) state <= #0.02 1'b0; \
+      else state <= #0.02 (CLK === 1'b1) ? ~D : 1'bx; \
+    assign QN = (RESETN === 1'b0) ? 1'b1 : (SETN === 1'b0) ? 1'b0 : state; \
+  endmodule
+
 `define CLOCK_GATE(name) \
   module name (output GCLK, input ENA, input SE, input CLK); \
     reg enable; \
@@ -34,6 +45,8 @@
 `PLAIN_FLOP(DFFHQNx1_ASAP7_75t_R)
 `PLAIN_FLOP(DFFHQNx2_ASAP7_75t_R)
 `PLAIN_FLOP(DFFHQNx3_ASAP7_75t_R)
+
+`SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_R)
 
 `CLOCK_GATE(ICGx1_ASAP7_75t_R)
 `CLOCK_GATE(ICGx2_ASAP7_75t_R)

@@ -114,8 +114,8 @@ module xprop_reset_tb;
 
   // Unknown outputs
   // Each group is checked from the release of its own reset on. eg_tdata, eg_tkeep and eg_tuser may be
-  // unknown while eg_tvalid is low, and ahb_hrdata is checked only where a read completes. The handshake
-  // outputs are checked from time 0 as well, since each reset port holds them idle while it is low.
+  // unknown while eg_tvalid is low, and ahb_hrdata is checked only where a read completes. The egress and AHB
+  // handshake outputs are checked from time 0 as well, since their reset ports hold them idle while low.
   localparam int OUTPUTS = 9;
   string names [OUTPUTS] = '{"ahb_hreadyout", "ahb_hresp", "car0_ready", "car1_ready", "car2_ready", "car3_ready",
                              "eg_tvalid", "eg_tlast", "eg_tdata/tkeep/tuser with eg_tvalid"};
@@ -146,6 +146,22 @@ module xprop_reset_tb;
     unknown_count[index]++;
   endtask
 
+  // The carrier ports close through the resets' synchronizers on bb_clk, so at the third bb_clk edge after
+  // bb_rst_n or core_rst_n falls at the latest
+  int  bb_edges_in_reset = 0;
+  real carriers_closed_from = 1.0e9;
+
+  always @(posedge bb_clk) begin
+    if (bb_rst_n && core_rst_n) begin
+      bb_edges_in_reset = 0;
+      carriers_closed_from = 1.0e9;
+    end else begin
+      bb_edges_in_reset++;
+      if (bb_edges_in_reset == 3)
+        carriers_closed_from = $realtime + 0.1;
+    end
+  end
+
   initial begin
     for (int index = 0; index < OUTPUTS; index++)
       unknown_count[index] = 0;
@@ -174,7 +190,7 @@ module xprop_reset_tb;
       if (!hresetn && ahb_hresp !== 1'b0)
         note_busy("ahb_hresp", ahb_hresp);
       for (int carrier = 0; carrier < 4; carrier++)
-        if ((!bb_rst_n || !core_rst_n) && car_ready[carrier] !== 1'b0)
+        if ((!bb_rst_n || !core_rst_n) && $realtime >= carriers_closed_from && car_ready[carrier] !== 1'b0)
           note_busy($sformatf("car%0d_ready", carrier), car_ready[carrier]);
       if (!core_rst_n && eg_tvalid !== 1'b0)
         note_busy("eg_tvalid", eg_tvalid);
