@@ -130,6 +130,19 @@ dict for {source buffers} $leaves {
 }
 puts "Registers moved to a nearer leaf of their tree: $moved_sinks"
 
+# A leaf whose registers have all moved would be left driving nothing (three egress capture leaves in route-4)
+set removed_leaves 0
+dict for {source buffers} $leaves {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed_leaves
+  }
+}
+puts "Leaf buffers left without loads and removed: $removed_leaves"
+
 # Clock buffers away from their loads
 # The builder moves a tree node that lands on a macro to the nearest free row, which can be the next
 # channel. One leaf buffer ended 45 um from its 13 registers, across two banks, with 249 ps of clock slew.
@@ -398,12 +411,12 @@ foreach {clock_port label} {hclk host bb_clk baseband} {
     if {$previous ne "" && $change != 0} { set cell_ps [expr {max(5.0, ($tree_mean - $previous) / $change)}] }
     puts [format "Shift round %d: %s registers %.1f ps, core_clk registers %.1f ps, %d delay cells of %.1f ps" \
       $round $label $tree_mean $core_mean [llength $chain] $cell_ps]
-    if {$gap >= 0 && $gap < $cell_ps} break
+    if {abs($gap) <= $cell_ps / 2.0} break
 
-    # The chain stops short of the core_clk mean by less than a cell, because the trim later only slows its
-    # cells. The first round aims at 80% of the gap, since the cell delay is the setting's estimate until the
-    # probe has measured it.
-    set change [expr {$gap > 0 ? int(floor($gap * ($round == 0 ? 0.8 : 1.0) / $cell_ps)) : -int(ceil(-$gap / $cell_ps))}]
+    # The chain ends within half a cell of the core_clk mean. Its cells are LVT, so the trim on the extracted
+    # parasitics can then make them faster or slower. The first round aims at 80% of the gap, since the cell
+    # delay is the setting's estimate until the probe has measured it.
+    set change [expr {int(round($gap * ($round == 0 ? 0.8 : 1.0) / $cell_ps))}]
     if {$change < -[llength $chain]} { set change [expr {-[llength $chain]}] }
     if {$change == 0} break
     for {set cell 0} {$cell < $change} {incr cell} {

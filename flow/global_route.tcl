@@ -35,6 +35,13 @@ proc report_clock_spread {label} {
 }
 report_clock_spread "Global route before repair"
 
+# The HB delay cells serve hold repair only
+proc repair_hold {} {
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
+  set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+}
+
 # The repairs aim above the limits by GR_SLEW_MARGIN percent of slew and capacitance and GR_SETUP_MARGIN_PS
 # of setup, what routing took away in run route-2.
 global_route -start_incremental
@@ -44,9 +51,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(GR_SLEW_MARGIN) -cap_margin $::env(GR_SLEW_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_UM)
 repair_timing -setup -setup_margin $::env(GR_SETUP_MARGIN_PS) -repair_tns 100
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_repair.rpt -allow_congestion
 
@@ -56,6 +61,25 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestio
 estimate_parasitics -global_routing
 report_corners "Global route after legalization"
 swap_flavours_for_setup $::env(GR_SETUP_MARGIN_PS)
+
+# Slew after legalization
+# The repair above ends before the hold buffers, legalization and the new routes. In route-4 these left 14 pins
+# over the slew limit, at up to 504 ps on the net of one repeater, and 10 of them stayed over it through sign-off.
+# A second design repair on the final global routes mends such nets while the estimate can still act. It leaves
+# out the wire length rule, which in a trial on route-4's database buffered 205 more nets. Without it the trial
+# cleared all 14 pins with 13 buffers, and one hold path at FF fell to -0.5 ps, so hold is repaired again.
+estimate_parasitics -global_routing
+puts "Slew and capacitance misses after legalization: [sta::max_slew_violation_count],\
+ [sta::max_capacitance_violation_count]"
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(GR_SLEW_MARGIN) -cap_margin $::env(GR_SLEW_MARGIN)
+  repair_hold
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_slew.rpt -allow_congestion
+  estimate_parasitics -global_routing
+  report_corners "Global route after the second design repair"
+}
 check_placement -verbose
 write_checkpoint global_route
 
