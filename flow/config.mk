@@ -90,6 +90,11 @@ export CTS_CLUSTER_SIZE       := 16
 export CTS_CLUSTER_DIAMETER   := 30
 export CLOCK_BUFFER_REACH     := 15
 export CLOCK_SINK_REACH       := 40
+# Chains that balance the leaf trees after the builder's delay buffers are removed. A BUFx16f SLVT with the
+# next one beside it measured 16 to 18 ps at SS; the chains are counted with the larger figure, so that no tree
+# passes the slowest one.
+export CLOCK_BALANCE_BUFFER   := BUFx16f_ASAP7_75t_SL
+export CLOCK_BALANCE_BUFFER_PS := 18
 export SCAN_DELAY_CELL        := BUFx2_ASAP7_75t_L
 export SCAN_DELAY_CELL_PS     := 15
 export CLOCK_SCHEDULE         := constraints/core_clk_schedule.txt

@@ -94,9 +94,22 @@ proc sink_count {buffer} {
   return $count
 }
 
+proc drives_buffers {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# A buffer that drives other buffers is a branch, not a leaf. The builder hangs a few registers on branches
+# (eg_tdata[0] in route-4, the earliest sink by 19 ps), and those move to a leaf like the distant ones.
 set leaves {}
+set branches {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && [sink_count $inst] > 0} {
+  if {![string match clkbuf_* [$inst getName]] || [sink_count $inst] == 0} continue
+  if {[drives_buffers $inst]} {
+    dict lappend branches [tree_source $inst] $inst
+  } else {
     dict lappend leaves [tree_source $inst] $inst
   }
 }
@@ -108,20 +121,23 @@ set moved_sinks 0
 dict for {source buffers} $leaves {
   set counts {}
   foreach buffer $buffers { dict set counts $buffer [sink_count $buffer] }
-  foreach buffer $buffers {
+  set owners $buffers
+  if {[dict exists $branches $source]} { set owners [concat $buffers [dict get $branches $source]] }
+  foreach buffer $owners {
+    set branch [expr {$buffer ni $buffers}]
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
       set register [$iterm getInst]
-      set own [distance $register $buffer]
+      set own [expr {$branch ? 1e12 : [distance $register $buffer]}]
       if {$own <= $sink_reach} continue
       foreach entry [lsort -integer -index 0 [lmap other $buffers {list [distance $register $other] $other}]] {
         lassign $entry other_distance other
         if {$other_distance >= $own} break
-        if {[dict get $counts $other] >= $::env(CTS_CLUSTER_SIZE)} continue
+        if {[dict get $counts $other] >= $::env(CTS_CLUSTER_SIZE) + $branch} continue
         $iterm disconnect
         $iterm connect [[$other findITerm Y] getNet]
         dict incr counts $other
-        dict incr counts $buffer -1
+        if {!$branch} { dict incr counts $buffer -1 }
         incr moved_sinks
         break
       }
@@ -181,6 +197,96 @@ estimate_parasitics -placement
 
 source flow/clock_arrival.tcl
 set register_pins [core_clock_register_pins]
+
+# Tree balance on measured arrivals
+# The builder balances the trees while some leaves still sit far from their registers, before the moves above.
+# In route-4 it aimed every tree at one clock gate's tree, u_egress.g_capture[0], which it read at 413 ps
+# average, and added 27 delay buffers (16 in route-3). The moves then mended that tree, and the whole tree
+# stayed about 40 ps later than it needed to be. Its delay buffers are removed here, and each leaf tree (the
+# register tree and every clock gate's) gets a chain ahead of its entry that brings its latest register up to,
+# but not past, the latest register of the slowest tree. In a trial on route-4's placement this took the
+# registers from 326-402 ps to 299-345 ps at SS, placement estimate.
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr delay_buffers
+}
+puts "Delay buffers of the tree builder removed: $delay_buffers"
+
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set pins [concat $pins [registers_below [[$inst findITerm Y] getNet]]]
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+# Each leaf tree by the pin that enters it: a clock gate's CLK, or the input of the register tree's first buffer
+set entries {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pins [registers_below [[$inst findITerm GCLK] getNet]]
+  if {[llength $pins]} { dict set entries [$inst getName] [list [$inst findITerm CLK] $pins] }
+}
+set register_root [$block findInst clkbuf_0_core_clock_regs]
+if {$register_root eq "NULL"} { error "no register tree root clkbuf_0_core_clock_regs" }
+set register_entry [[[[$register_root findITerm A] getNet] getFirstOutput] getInst]
+dict set entries register_tree [list [$register_entry findITerm A] [registers_below [[$register_root findITerm Y] getNet]]]
+
+proc latest_arrivals {entries} {
+  set latest {}
+  dict for {name entry} $entries {
+    dict set latest $name [lindex [summary_ps [lmap pin [lindex $entry 1] {core_clock_arrival_ps $pin slow}]] 1]
+  }
+  return $latest
+}
+
+set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+set balance_cells 0
+set step_ps $::env(CLOCK_BALANCE_BUFFER_PS)
+set latest [latest_arrivals $entries]
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+puts [format "Tree balance: %d leaf trees, latest registers %.1f to %.1f ps at slow" [dict size $entries] \
+  [tcl::mathfunc::min {*}[dict values $latest]] $target]
+for {set round 0} {$round < 2} {incr round} {
+  dict for {name entry} $entries {
+    set count [expr {int(floor(($target - [dict get $latest $name]) / $step_ps))}]
+    set iterm [lindex $entry 0]
+    set location [[$iterm getInst] getLocation]
+    for {set cell 0} {$cell < $count} {incr cell} {
+      set buffer [odb::dbInst_create $block $balance_master clock_balance_[incr balance_cells]]
+      set net [odb::dbNet_create $block clock_balance_[set balance_cells]_net]
+      $net setSigType CLOCK
+      set source [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  estimate_parasitics -placement
+  set latest [latest_arrivals $entries]
+}
+puts [format "Tree balance: %d buffers, latest registers %.1f to %.1f ps at slow" $balance_cells \
+  [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
 lassign [summary_ps [lmap pin $register_pins {core_clock_arrival_ps $pin slow}]] earliest latest register_mean
 puts [format "Registers at slow before the memories: %d sinks, %.1f to %.1f ps, mean %.1f ps" \
   [llength $register_pins] $earliest $latest $register_mean]
