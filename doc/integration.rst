@@ -168,11 +168,13 @@ gate whose test enable is held high, so the ``scan_clk`` figures cover the other
 Resets
 ------
 
-``core_rst_n``, ``bb_rst_n`` and ``hresetn`` are asynchronous, active low and synchronized inside the block. They
-must be held low for at least 64, 40 and 20 ns. Their effects, and when each port is defined after power-up, are in
-the Resets section of the *Hawaiite-BGD interface*. The block's handshake outputs are idle while their own reset
-port is low, and it assumes the same of its neighbours, so ``carN_valid`` must be low while ``bb_rst_n`` is low and
-``ahb_htrans`` idle while ``hresetn`` is low.
+``core_rst_n``, ``bb_rst_n`` and ``hresetn`` are active low and asserted asynchronously. ``core_rst_n`` and
+``bb_rst_n`` are synchronized inside the block, and ``hresetn`` must be released on an ``hclk`` edge, because the AHB
+subordinate takes it as a synchronous reset. They must be held low for at least 64, 40 and 20 ns with every clock
+that they reach running. Their effects, what the block assumes of its neighbours' resets, and when each port is
+defined after power-up are in the Resets section of the *Hawaiite-BGD interface*. ``eg_tvalid``, ``ahb_hreadyout``
+and ``ahb_hresp`` are idle from the instant their reset port falls. ``carN_ready`` closes on ``bb_clk`` edges, and
+the demodulators must drive the carrier ports synchronously to ``bb_clk`` in reset too.
 
 Port timing
 -----------

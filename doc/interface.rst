@@ -152,8 +152,8 @@ neither accepted nor dropped: it waits, its carrier's FIFO fills and ``carN_read
 When two carriers deliver the same ``seq``, the one whose first line is written first is accepted and the other is a
 duplicate. If both first lines meet in one cycle, the lower carrier number wins.
 
-``carN_ready`` is low from the instant ``bb_rst_n`` or ``core_rst_n`` falls until the flush that follows either reset
-has completed, and whenever the carrier's FIFO is full. While the resequencer is disabled, first lines wait at the
+``carN_ready`` is low from the third ``bb_clk`` edge after ``bb_rst_n`` or ``core_rst_n`` falls at the latest, until
+the flush that follows either reset has completed, and whenever the carrier's FIFO is full. While the resequencer is disabled, first lines wait at the
 packer, so the FIFOs fill and the ports close.
 
 Egress port
@@ -323,7 +323,8 @@ The subordinate decodes ``ahb_haddr[15:0]`` when ``ahb_hsel``, ``ahb_hready`` an
 every access while the core is in reset, ends with a two-cycle ERROR response. An access that starts within 40 ns
 after ``core_rst_n`` is released may still end with ERROR, and every later one is served. Each access holds
 ``ahb_hreadyout`` low for several ``hclk`` cycles while it crosses to the core. From the instant ``hresetn`` falls
-until the subordinate leaves reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and no address phase is taken.
+until the first ``hclk`` edge that samples it high, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and no address
+phase is taken.
 
 Register map
 ~~~~~~~~~~~~
@@ -434,35 +435,44 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously to its own clock. No port accepts a transfer while
 the logic behind it is in reset. The minimum lengths below are long enough for every synchronizer, pipeline and flush
-handshake that each reset must clear.
+handshake that each reset must clear, and they hold only with every clock that the reset reaches running.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 15 15 22 48
 
    * - Reset
      - Minimum
+     - In cycles of each clock it reaches
      - Effect when asserted alone
    * - ``core_rst_n``
      - 64 ns
-     - The carrier ports close and ``eg_tvalid`` falls as ``core_rst_n`` falls. 16 core cycles after
-       ``core_rst_n`` is sampled low, the core logic enters reset: bitmap, pointers, pipelines, registers, counters
-       and flow-valid bits are cleared, memories keep their content. Every FIFO is flushed and every open fragment
-       is lost without being counted. AHB accesses end with ERROR. After release, the resequencer stays disabled
-       until the host enables it.
+     - 68 ``core_clk``, 31 ``bb_clk``, 25 ``hclk``
+     - ``eg_tvalid`` falls as ``core_rst_n`` falls. The carrier ports close 2 to 3 ``bb_clk`` edges later, and 16
+       core cycles after ``core_rst_n`` is sampled low the core logic enters reset: bitmap, pointers, pipelines,
+       registers, counters and flow-valid bits are cleared, memories keep their content. Every FIFO is flushed and
+       every open fragment is lost without being counted. AHB accesses end with ERROR. After release the carrier
+       ports reopen only once the core logic has left reset, and the resequencer stays disabled until the host
+       enables it.
    * - ``bb_rst_n``
      - 40 ns
+     - 20 ``bb_clk``, 42 ``core_clk``
      - The carrier ports close as ``bb_rst_n`` falls, and the carrier logic enters reset 2 to 3 ``bb_clk`` edges
        later. Every FIFO is flushed, and the core aborts each open fragment and counts it. Fragments already
        complete are released as usual. The ports open once the flush is acknowledged after release.
    * - ``hresetn``
      - 20 ns
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low as ``hresetn`` falls, and no address phase is taken. The AHB
-       subordinate returns to idle. An access that had already reached the core may or may not take effect, and its
-       response is lost. The core is unaffected.
+     - 8 ``hclk``
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low as ``hresetn`` falls, and the AHB subordinate is in reset at
+       every ``hclk`` edge that samples ``hresetn`` low. An access that had already reached the core may or may not
+       take effect, and its response is lost. The core is unaffected.
 
-Each reset port holds the handshake outputs of its own interface idle from the instant it falls, at power-up too,
-before any register has been reset. The values are:
+The egress and AHB reset ports hold their handshake outputs idle from the instant they fall, at power-up too,
+before any clock has run. A port flag is set asynchronously by the reset port and cleared by the interface's clock
+after the release. The carrier ports close on ``bb_clk`` edges instead, through the synchronized resets, because the
+write side decides every beat on those edges and a port closed between edges would refuse a beat that it still
+takes. At power-up ``carN_ready`` is therefore defined from the third ``bb_clk`` edge with ``bb_rst_n`` low. The
+values are:
 
 .. list-table::
    :header-rows: 1
@@ -473,43 +483,46 @@ before any register has been reset. The values are:
      - While
    * - ``carN_ready``
      - 0
-     - ``bb_rst_n`` or ``core_rst_n`` is low
+     - From 2 to 3 ``bb_clk`` edges after ``bb_rst_n`` falls until the flush after its release has completed, and
+       from 2 to 3 ``bb_clk`` edges after ``core_rst_n`` falls until the core logic has left reset
    * - ``eg_tvalid``
      - 0
-     - ``core_rst_n`` is low
+     - ``core_rst_n`` is low and until the egress has data after the release
    * - ``ahb_hreadyout``
      - 1
-     - ``hresetn`` is low
+     - ``hresetn`` is low and until the first ``hclk`` edge after it rises
    * - ``ahb_hresp``
      - 0
-     - ``hresetn`` is low
+     - ``hresetn`` is low and until the first ``hclk`` edge after it rises
 
-Inside the block a beat or transfer counts only through the same gated handshake, so a carrier beat is taken only
-while ``carN_ready`` is high at the port, an egress beat leaves only while ``eg_tvalid`` is high at the port, and an
-address phase is ignored while ``hresetn`` is low. The data outputs (``eg_tdata``, ``eg_tkeep``, ``eg_tlast``,
-``eg_tuser`` and ``ahb_hrdata``) are undefined at power-up until the reset of their domain has taken effect, which
-is 19 ``core_clk`` edges after ``core_rst_n`` falls and 3 ``hclk`` edges after ``hresetn`` falls. They mean nothing
-while their handshake is idle.
+The egress takes a beat only while ``eg_tready`` is high and the egress flag is clear, so a beat leaves only while
+``eg_tvalid`` is high at the port. A carrier beat is taken exactly when ``carN_valid`` and ``carN_ready`` are both
+high at a ``bb_clk`` edge, in reset as at any other time. The data outputs (``eg_tdata``, ``eg_tkeep``, ``eg_tlast``, ``eg_tuser`` and
+``ahb_hrdata``) are undefined at power-up until the reset of their domain has taken effect, which is 19 ``core_clk``
+edges after ``core_rst_n`` falls and 1 ``hclk`` edge after ``hresetn`` falls. They mean nothing while their handshake
+is idle.
 
 The block assumes the following of its neighbours' resets:
 
-- Either the neighbour on a port is reset by the same reset, so that both sides go idle together, or the reset
-  falls far enough from the rising edges of the port's clock (``bb_clk`` for the carrier ports, ``core_clk`` for
-  the egress, ``hclk`` for AHB) for both sides to see it at the same edge. The block's own part of that margin is
-  one ``core_clk`` period (941 ps), to which the constraints bound every path from a reset port. A beat at an edge
-  within the margin may be taken by one side only.
-- The AHB manager is reset by ``hresetn``, as AHB-Lite has one bus reset. A manager that went on running would take
-  the forced ``ahb_hreadyout`` as the end of an access in its data phase.
-- The egress neighbour treats ``core_rst_n`` as a reset of the stream. A beat that ``eg_tvalid`` offered when
-  ``core_rst_n`` fell is withdrawn and never sent, which AXI4-Stream allows only under reset.
-
-Each reset is synchronized by two flops of its own clock, so the logic behind a port leaves reset at the second rising
-edge after the port is released (the core after 18 edges). The AHB subordinate serves an access whose address phase
-falls in the first ``hclk`` cycle after that, and the manager must keep ``ahb_htrans`` idle until then.
+- The demodulators are reset by ``bb_rst_n`` and drive ``carN_valid`` and the carrier data synchronously to
+  ``bb_clk`` at all times, within their input delays, their own reset included. A ``carN_valid`` that fell between
+  edges could reach the FIFO's pointer and its word at different edges.
+- The egress neighbour shares ``core_rst_n`` and treats it as a reset of the stream. A beat that ``eg_tvalid``
+  offered when ``core_rst_n`` fell is withdrawn and never sent, which AXI4-Stream allows only under reset.
+- The AHB manager is reset by ``hresetn``, as AHB-Lite has one bus reset, and ``hresetn`` rises on an ``hclk`` edge.
+  The subordinate takes ``hresetn`` as a synchronous reset, so it serves an access whose address phase falls in the
+  first ``hclk`` cycle after the release. A manager that went on running would take the forced ``ahb_hreadyout`` as
+  the end of an access in its data phase.
+- A reset may fall at any time. The handshake outputs go idle at the fall, while the logic behind the port enters
+  reset at a later edge of its clock, so the neighbour that shares the reset ignores the port while it is itself in
+  reset.
 
 A carrier reset discards every word still in the FIFOs. A fragment that the core has partly read is aborted and
 counted. A fragment none of whose beats has reached the core is lost without being counted, and one that the core has
 read whole is released as usual. The core reads a beat 3 to 4 core cycles after the port accepts it.
+
+An AHB request is served by the register block only once the block has seen the request low after its own reset.
+The AHB side can power up with a request pending while ``hclk`` is stopped, and that request is then never served.
 
 Scan
 ----

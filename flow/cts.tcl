@@ -222,8 +222,10 @@ foreach inst [$block getInsts] {
 }
 puts "Delay buffers of the tree builder removed: $delay_buffers"
 
+# The builder's dummy loads are buffers whose output is left unconnected
 proc registers_below {net} {
   set pins {}
+  if {$net eq "NULL"} { return $pins }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]

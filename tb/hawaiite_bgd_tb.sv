@@ -61,6 +61,12 @@ module hawaiite_bgd_tb;
   // Edges from the fall of core_rst_n until the core logic is in reset, with the synchronizer at its worst case
   localparam int CORE_RESET_EDGES = 18 + 1;
 
+  // The core logic leaves reset at this core_clk edge after core_rst_n rises
+  localparam int CORE_RELEASE_EDGES = 18;
+
+  // The carrier ports close by this bb_clk edge after bb_rst_n or core_rst_n falls
+  localparam int CARRIER_CLOSE_EDGES = 3;
+
   // Wait states of a register access: request synchronizer, register cycle, acknowledge synchronizer
   localparam int AHB_REGISTER_WAIT_MIN = 5;
   localparam int AHB_REGISTER_WAIT_MAX = 6;
@@ -85,6 +91,7 @@ module hawaiite_bgd_tb;
   int error_count;
   bit verbose;
   int bb_edges_in_reset;
+  real hclk_start;
 
   // ------------------------------------------------------------------
   // Ports
@@ -221,6 +228,10 @@ module hawaiite_bgd_tb;
   logic        car_ready_s [4];
   logic        bb_rst_s;
   logic        core_rst_bb_s;
+  bit          core_logic_reset_bb_s;
+  bit          core_logic_reset = 1;
+  int          core_release_edges;
+  int          core_bb_edges;
   logic        core_rst_s;
   logic        eg_tvalid_s;
   logic [127:0] eg_tdata_s;
@@ -241,6 +252,9 @@ module hawaiite_bgd_tb;
       seed = 1;
     void'($value$plusargs("period_ns=%f", core_period));
     verbose = $test$plusargs("verbose");
+
+    // hclk starts late in one run, after the core has left its power-up reset
+    hclk_start = test_name == "resets" ? 200.0 : 0.0;
     clocks_started = 1;
   end
 
@@ -276,6 +290,7 @@ module hawaiite_bgd_tb;
         car_ready_s[c] = car_ready[c];
       bb_rst_s = bb_rst_n;
       core_rst_bb_s = core_rst_n;
+      core_logic_reset_bb_s = core_logic_reset;
       #(edge_time - $realtime);
       bb_clk = 1;
       #(edge_time + BB_PERIOD / 2.0 - $realtime);
@@ -288,7 +303,7 @@ module hawaiite_bgd_tb;
     real edge_time;
     hclk = 0;
     wait (clocks_started);
-    edge_time = 2.1;
+    edge_time = 2.1 + hclk_start;
     forever begin
       #(edge_time - SAMPLE_LEAD - $realtime);
       hreadyout_s = ahb_hreadyout;
@@ -310,24 +325,42 @@ module hawaiite_bgd_tb;
   bit  core_reset_low;
   longint core_cycles;
 
+  // The core logic is taken as in reset from the fall of core_rst_n to the last edge of its synchronizer
+  always @(posedge core_clk) begin : core_release
+    if (!core_rst_s) begin
+      core_logic_reset = 1;
+      core_release_edges = 0;
+    end else if (core_logic_reset) begin
+      core_release_edges++;
+      if (core_release_edges == CORE_RELEASE_EDGES)
+        core_logic_reset = 0;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Handshake outputs while a reset port is low
 
   function automatic void check_reset_idle();
     if (!core_rst_n && eg_tvalid !== 1'b0)
       fail($sformatf("eg_tvalid %b while core_rst_n is low", eg_tvalid));
-    foreach (car_ready[c])
-      if ((!bb_rst_n || !core_rst_n) && car_ready[c] !== 1'b0)
-        fail($sformatf("car%0d_ready %b while bb_rst_n is %b and core_rst_n %b", c, car_ready[c], bb_rst_n,
-                       core_rst_n));
+    foreach (car_ready[c]) begin
+      if (!bb_rst_n && bb_edges_in_reset >= CARRIER_CLOSE_EDGES && car_ready[c] !== 1'b0)
+        fail($sformatf("car%0d_ready %b %0d bb_clk edges after bb_rst_n fell", c, car_ready[c], bb_edges_in_reset));
+      else if (!core_rst_n && core_bb_edges >= CARRIER_CLOSE_EDGES && car_ready[c] !== 1'b0)
+        fail($sformatf("car%0d_ready %b %0d bb_clk edges after core_rst_n fell", c, car_ready[c], core_bb_edges));
+      else if (core_rst_n && core_logic_reset && car_ready[c] !== 1'b0)
+        fail($sformatf("car%0d_ready %b %0d core_clk edges after core_rst_n rose, before the core logic left reset",
+                       c, car_ready[c], core_release_edges));
+    end
     if (!hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail($sformatf("hreadyout %b and hresp %b while hresetn is low", ahb_hreadyout, ahb_hresp));
   endfunction
 
   // Besides the samples at each clock edge, the outputs are checked just after every change of a reset or of a
-  // handshake output, so that a reset is judged from the instant it falls.
+  // handshake output, so that a reset is judged from the instant it falls. The carrier ports are judged from the
+  // edge by which the synchronized resets must have closed them.
   always @(core_rst_n or bb_rst_n or hresetn or eg_tvalid or ahb_hreadyout or ahb_hresp or car_ready[0] or
-           car_ready[1] or car_ready[2] or car_ready[3]) begin
+           car_ready[1] or car_ready[2] or car_ready[3] or core_logic_reset) begin
     #(SAMPLE_LEAD);
     check_reset_idle();
   end
@@ -428,14 +461,22 @@ module hawaiite_bgd_tb;
     logic [8:0]  next_flow [4];
     bit          next_probe [4];
 
-    bb_edges_in_reset = bb_rst_s ? 0 : bb_edges_in_reset + 1;
+    // the sample just before this edge shows the ports after the previous one
     for (int c = 0; c < 4; c++) begin
-      if ((!bb_rst_s || !core_rst_bb_s) && car_ready_s[c] !== 1'b0)
-        fail($sformatf("car%0d_ready %b at a bb_clk edge with bb_rst_n %b and core_rst_n %b", c, car_ready_s[c],
-                       bb_rst_s, core_rst_bb_s));
+      if (!bb_rst_s && bb_edges_in_reset >= CARRIER_CLOSE_EDGES && car_ready_s[c] !== 1'b0)
+        fail($sformatf("car%0d_ready %b at the bb_clk edge %0d after bb_rst_n fell", c, car_ready_s[c],
+                       bb_edges_in_reset + 1));
+      else if (!core_rst_bb_s && core_bb_edges >= CARRIER_CLOSE_EDGES && car_ready_s[c] !== 1'b0)
+        fail($sformatf("car%0d_ready %b at the bb_clk edge %0d after core_rst_n fell", c, car_ready_s[c],
+                       core_bb_edges + 1));
+      else if (core_rst_bb_s && core_logic_reset_bb_s && car_ready_s[c] !== 1'b0)
+        fail($sformatf("car%0d_ready %b at a bb_clk edge after core_rst_n rose, before the core logic left reset", c,
+                       car_ready_s[c]));
       if (car_valid[c] && car_ready_s[c])
         accept_beat(c, probing[c]);
     end
+    bb_edges_in_reset = bb_rst_s ? 0 : bb_edges_in_reset + 1;
+    core_bb_edges = core_logic_reset_bb_s ? core_bb_edges + 1 : 0;
 
     if (drop_request) begin
       foreach (source[c])
@@ -444,7 +485,8 @@ module hawaiite_bgd_tb;
       drop_request = 0;
     end
 
-    // the ports close as bb_rst_n falls, so the model hears of the reset at the first edge
+    // the demodulators leave the port at the first edge that samples bb_rst_n low, so the model hears of the
+    // reset there, after any beat taken at that edge
     if (bb_edges_in_reset == 1)
       carrier_reset_model();
 
@@ -458,18 +500,14 @@ module hawaiite_bgd_tb;
       next_seq[c] = 16'(rng.next());
       next_flow[c] = 9'(rng.next());
 
-      if (!bb_rst_n) begin
-        // the fragment in progress is cut off with its demodulator
+      // the demodulator shares bb_rst_n, so its fragment in progress is cut off and it drives no beat
+      if (!bb_rst_s) begin
         if (beat_index[c] > 0) begin
           if (source[c][0].counts)
             make_hole(source[c][0]);
           void'(source[c].pop_front());
           beat_index[c] = 0;
         end
-        next_valid[c] = 1;
-        next_probe[c] = 1;
-        next_sof[c] = 0;
-        next_eof[c] = 1;
         continue;
       end
 
@@ -497,8 +535,8 @@ module hawaiite_bgd_tb;
           next_seq[c] = beat.seq;
           next_flow[c] = beat.flow;
         end
-      end else if (core_reset_low) begin
-        // offer a stray beat to show that the port stays closed
+      end else if (core_logic_reset) begin
+        // offer a stray beat to show that the port stays closed until the core logic has left reset
         next_valid[c] = 1;
         next_probe[c] = 1;
         next_sof[c] = 0;
@@ -668,6 +706,7 @@ module hawaiite_bgd_tb;
   bit      ahb_lost_of [int];
   bit [31:0] ahb_rdata_of [int];
   int      ahb_hold_edges;
+  int      ahb_release_idle = AHB_IDLE_EDGES;
   real     ahb_issue_time [int];
   int      data_wait;
   int      ahb_last_wait;
@@ -735,11 +774,11 @@ module hawaiite_bgd_tb;
     if (ahb_release_request) begin
       release_now = 1;
       ahb_release_request = 0;
-      ahb_hold_edges = AHB_IDLE_EDGES + 1;
+      ahb_hold_edges = ahb_release_idle + 1;
     end
     if (ahb_hold_edges > 0)
       ahb_hold_edges--;
-    if (!address_busy && ahb_pending.size() != 0 && hresetn && ahb_hold_edges == 0 &&
+    if (!address_busy && ahb_pending.size() != 0 && (hresetn || release_now) && ahb_hold_edges == 0 &&
         (ahb_pipelined || !data_busy)) begin
       address_op = ahb_pending.pop_front();
       address_busy = 1;
@@ -902,6 +941,8 @@ module hawaiite_bgd_tb;
   task automatic core_reset_pulse(input real length);
     #(RESET_DELAY);
     core_rst_n = 0;
+    core_logic_reset = 1;
+    core_release_edges = 0;
     core_reset_low = 1;
     core_reset_fall = $realtime;
     core_falls.push_back($realtime);
@@ -2199,6 +2240,89 @@ module hawaiite_bgd_tb;
     quiesce(label);
   endtask
 
+
+  // Register values after a core reset, read before the bench writes any
+  task automatic check_reset_values(input string label);
+    info($sformatf("%s: registers at their reset values", label));
+    host_check(ADDR_CTRL);
+    host_check(ADDR_TIMEOUT);
+    host_check(ADDR_BASE, 1);
+    for (int w = 0; w < 16; w++)
+      host_check(ADDR_FLOW_VALID + 16'(4 * w));
+    checkpoint();
+  endtask
+
+  // An AHB write in the first or second hclk cycle after hresetn rises, read back at once
+  task automatic access_after_host_reset(input int idle_cycles, input bit [15:0] value);
+    bit [15:0] previous;
+    previous = model.timeout;
+    ahb_release_idle = idle_cycles;
+    fork
+      ahb_reset_pulse(20.0);
+      begin
+        #(RESET_DELAY + 1.0);
+        set_timeout(value);
+      end
+    join
+    ahb_release_idle = AHB_IDLE_EDGES;
+    host_check(ADDR_TIMEOUT);
+    info($sformatf("write of TIMEOUT %0d in hclk cycle %0d after hresetn rose, then read back", value,
+                   idle_cycles + 1));
+    set_timeout(previous);
+  endtask
+
+  // hresetn falls half an hclk cycle after the address phase of a write is sampled. The write is cut off in its
+  // data phase, before it reaches the core, so TIMEOUT must keep its value.
+  task automatic write_cut_by_host_reset(input bit [15:0] value);
+    bit error;
+    bit lost;
+    bit [31:0] rdata;
+    int tag;
+    tag = ahb_next_tag;
+    fork
+      ahb_access(1, ADDR_TIMEOUT, {8'd0, model.late_limit, value}, 3'd2, 1, 2'b10, error, rdata, lost);
+      begin
+        while (!ahb_issue_time.exists(tag))
+          @(posedge hclk);
+        #(ahb_issue_time[tag] + 1.5 * AHB_PERIOD - RESET_DELAY - $realtime);
+        ahb_reset_pulse(20.0);
+      end
+    join
+    ahb_issue_time.delete(tag);
+    if (!lost)
+      fail($sformatf("write of TIMEOUT %0d ended with %s although hresetn fell in its data phase", value,
+                     error ? "ERROR" : "OKAY"));
+    host_check(ADDR_TIMEOUT);
+  endtask
+
+  // bb_rst_n falls at one point of the bb_clk cycle in which a fragment's last beat is offered. The beat is taken
+  // at the next edge or not at all, so the fragment leaves whole or never, and the model judges its bytes.
+  task automatic carrier_reset_at_last_beat(input real offset);
+    bgd_frame frames[$];
+    bgd_frame cut;
+    bgd_frame next;
+    real edge_time;
+
+    make_frames(frames, model.expected, 2, SIZE_MIN);
+    cut = new_frame(frames[0].seq, frames[0].flow, 64);
+    next = frames[1];
+    send(cut, 1, $realtime + 10.0);
+    do begin
+      @(posedge bb_clk);
+      edge_time = $realtime;
+      #(0.21);
+    end while (!(source[1].size() == 1 && source[1][0] == cut && beat_index[1] == 7 && car_valid[1]));
+
+    #(edge_time + offset - RESET_DELAY - $realtime);
+    carrier_reset_pulse(40.0);
+    send(next, 1);
+    quiesce($sformatf("carrier reset %0.3f ns into the last beat", offset));
+    info($sformatf("bb_rst_n fell %0.3f ns before the edge of the last beat, fragment %s", BB_PERIOD - offset,
+                   delivered.exists(cut.id) ? "delivered" : "lost"));
+    if (!delivered.exists(next.id))
+      fail($sformatf("fragment after a carrier reset %0.3f ns into the last beat was lost", offset));
+  endtask
+
   task automatic test_resets();
     bgd_frame frames[$];
     bgd_frame probe;
@@ -2206,6 +2330,7 @@ module hawaiite_bgd_tb;
     bit [15:0] unused_timeout;
 
     use_flows(4);
+    check_reset_values("power-up with hclk from 200 ns");
     bring_up(16'(rng.next()), 16'd150);
     traffic(100, 1.2, "before resets");
 
@@ -2276,6 +2401,11 @@ module hawaiite_bgd_tb;
     ahb_reset_probe = 0;
     host_check(ADDR_TIMEOUT);
 
+    // accesses in the first and second cycle after hresetn, and a write cut off in its data phase
+    access_after_host_reset(0, 16'd153);
+    access_after_host_reset(1, 16'd154);
+    write_cut_by_host_reset(16'd155);
+
     // bb_rst_n in each beat of an eight-beat fragment, the next fragment offered right after release
     for (int beat = 0; beat < 8; beat++) begin
       bgd_frame cut;
@@ -2295,6 +2425,10 @@ module hawaiite_bgd_tb;
       if (!delivered.exists(next.id))
         fail($sformatf("fragment after a carrier reset in beat %0d was lost", beat));
     end
+
+    // bb_rst_n swept across the cycle of a last beat, from just after it is driven to just before its edge
+    for (int step = 0; step < 12; step++)
+      carrier_reset_at_last_beat(0.3 + step * (BB_PERIOD - 0.33) / 11.0);
   endtask
 
   // Every reset together at its minimum length, released in its own clock
@@ -2310,6 +2444,8 @@ module hawaiite_bgd_tb;
     core_rst_n = 0;
     bb_rst_n = 0;
     hresetn = 0;
+    core_logic_reset = 1;
+    core_release_edges = 0;
     core_reset_low = 1;
     core_reset_fall = $realtime;
     core_falls.push_back($realtime);
@@ -2324,6 +2460,8 @@ module hawaiite_bgd_tb;
     fork
       begin
         #(20.0);
+        if ($realtime < hclk_start + 20.0)
+          #(hclk_start + 20.0 - $realtime);
         ahb_release_request = 1;
         host_released = 1;
       end
