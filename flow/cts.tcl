@@ -222,6 +222,58 @@ foreach inst [$block getInsts] {
 }
 puts "Delay buffers of the tree builder removed: $delay_buffers"
 
+# One level for every leaf tree
+# The builder hangs some clock gates on leaves of the register tree (core_clock_regs) and the rest on leaves of
+# the top tree (core_clock), and a few registers on the top tree. A gate below the register tree is delayed by
+# every buffer that balances the register tree, so the trees could not be balanced apart. Such gates move to the
+# nearest top leaf and such flip-flops to the nearest register leaf with room. On a trial placement the gates
+# under the register tree reached their registers at 345 to 391 ps at SS, against 214 to 256 ps for the others,
+# and with the moves and the balance below all registers fell within 295 to 344 ps.
+proc nearest_buffer {inst pattern limit} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach buffer [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$buffer getName]]} continue
+    set loads 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads >= $limit} continue
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
+  }
+  if {$best eq ""} { error "no buffer $pattern with fewer than $limit loads for [$inst getName]" }
+  return [lindex $best 1]
+}
+
+set moved_gates 0
+set moved_registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  set gate [string match ICG* [$master getName]]
+  if {!$gate && ![regexp {^(SDFH|DFF)} [$master getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_name [[$driver getInst] getName]
+  if {$gate && [string match clkbuf_*_core_clock_regs $driver_name]} {
+    set target [nearest_buffer $inst clkbuf_leaf_*_core_clock 1000]
+    incr moved_gates
+  } elseif {!$gate && [string match clkbuf_*_core_clock $driver_name]} {
+    set target [nearest_buffer $inst clkbuf_leaf_*_core_clock_regs [expr {$::env(CTS_CLUSTER_SIZE) + 1}]]
+    incr moved_registers
+  } else {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$target findITerm Y] getNet]
+}
+puts "Clock gates moved to the top tree: $moved_gates, registers moved to the register tree: $moved_registers"
+estimate_parasitics -placement
+
 # The builder's dummy loads are buffers whose output is left unconnected
 proc registers_below {net} {
   set pins {}
@@ -239,7 +291,7 @@ proc registers_below {net} {
   return $pins
 }
 
-# Each leaf tree by the pin that enters it: a clock gate's CLK, or the input of the register tree's first buffer
+# Each leaf tree by the pin that enters it: a clock gate's CLK, or the input of the register tree's root
 set entries {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -248,8 +300,7 @@ foreach inst [$block getInsts] {
 }
 set register_root [$block findInst clkbuf_0_core_clock_regs]
 if {$register_root eq "NULL"} { error "no register tree root clkbuf_0_core_clock_regs" }
-set register_entry [[[[$register_root findITerm A] getNet] getFirstOutput] getInst]
-dict set entries register_tree [list [$register_entry findITerm A] [registers_below [[$register_root findITerm Y] getNet]]]
+dict set entries register_tree [list [$register_root findITerm A] [registers_below [[$register_root findITerm Y] getNet]]]
 
 proc latest_arrivals {entries} {
   set latest {}
