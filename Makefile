@@ -445,16 +445,19 @@ xprop-bad: | $(LIBERTY)
 # given. The copy is built with the four-state check's memory models and the scan bench's cell models.
 .PHONY: bench-bad
 BENCH_BAD_DIR   ?= build/bench_bad
-BENCH_BAD_CASES := reset_gate_egress reset_gate_carrier reset_gate_ahb reset_gate_select carrier_ready_throttled
+BENCH_BAD_CASES := reset_gate_egress reset_gate_carrier reset_gate_ahb reset_flush_wait reset_take_split \
+                   reset_host_sync carrier_ready_throttled
 
 bench-bad: $(BENCH_BAD_CASES:%=bench-bad-%)
 	@echo "every planted fault was detected"
 
 bench-bad-%: BENCH_BAD_TEST := resets
 bench-bad-reset_gate_egress:       BENCH_BAD_SAYS := ERROR eg_tvalid 1
-bench-bad-reset_gate_carrier:      BENCH_BAD_SAYS := ERROR car[0-3]_ready 1
-bench-bad-reset_gate_ahb:          BENCH_BAD_SAYS := ERROR hreadyout 0 and hresp
-bench-bad-reset_gate_select:       BENCH_BAD_SAYS := ERROR read of 0008 returned
+bench-bad-reset_gate_carrier:      BENCH_BAD_SAYS := ERROR car[0-3]_ready 1 .*after core_rst_n fell
+bench-bad-reset_gate_ahb:          BENCH_BAD_SAYS := ERROR hreadyout 0 and hresp [01] while hresetn is low
+bench-bad-reset_flush_wait:        BENCH_BAD_SAYS := ERROR car[0-3]_ready 1 .*before the core logic left reset
+bench-bad-reset_take_split:        BENCH_BAD_SAYS := ERROR packet seq .*byte
+bench-bad-reset_host_sync:         BENCH_BAD_SAYS := ERROR read of 0008 returned
 bench-bad-carrier_ready_throttled: BENCH_BAD_SAYS := ERROR the carriers took
 bench-bad-carrier_ready_throttled: BENCH_BAD_TEST := workload
 

@@ -2240,7 +2240,6 @@ module hawaiite_bgd_tb;
     quiesce(label);
   endtask
 
-
   // Register values after a core reset, read before the bench writes any
   task automatic check_reset_values(input string label);
     info($sformatf("%s: registers at their reset values", label));
@@ -2302,6 +2301,7 @@ module hawaiite_bgd_tb;
     bgd_frame cut;
     bgd_frame next;
     real edge_time;
+    string outcome;
 
     make_frames(frames, model.expected, 2, SIZE_MIN);
     cut = new_frame(frames[0].seq, frames[0].flow, 64);
@@ -2317,8 +2317,9 @@ module hawaiite_bgd_tb;
     carrier_reset_pulse(40.0);
     send(next, 1);
     quiesce($sformatf("carrier reset %0.3f ns into the last beat", offset));
+    outcome = delivered.exists(cut.id) ? "delivered" : "lost";
     info($sformatf("bb_rst_n fell %0.3f ns before the edge of the last beat, fragment %s", BB_PERIOD - offset,
-                   delivered.exists(cut.id) ? "delivered" : "lost"));
+                   outcome));
     if (!delivered.exists(next.id))
       fail($sformatf("fragment after a carrier reset %0.3f ns into the last beat was lost", offset));
   endtask
