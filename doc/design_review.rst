@@ -225,13 +225,15 @@ the ports, and its change was reviewed again on its own (R1a and later rows).
        power-up ``eg_tvalid``, ``carN_ready`` and ``ahb_hreadyout`` are undefined until each synchronizer has
        acted, although no port may accept a transfer while the logic behind it is in reset.
      - serious
-     - Each reset port gates its interface's handshake outputs: ``carN_ready`` by ``bb_rst_n`` and ``core_rst_n``,
-       ``eg_tvalid`` by ``core_rst_n``, ``ahb_hreadyout`` high and ``ahb_hresp`` low by ``hresetn``. The logic
-       takes the gated handshake, and ``ahb_hsel`` is blocked while ``hresetn`` is low.
-     - Every run checks the four outputs from its first instant, three of them from a random start state
-       (``resets``, ``reset_sweep``, ``random``), and ``resets`` holds a write on the bus through an AHB reset.
-       ``make bench-bad`` fails on the RTL without each gate, and the four-state reset check without each output
-       gate.
+     - First, each reset port gated its interface's handshake outputs through one gate (run route-4). The review of
+       that change (R1a to R1f below) and the one-period bound on those port-to-port paths replaced the gates:
+       port flags with an asynchronous set hold ``eg_tvalid`` low and ``ahb_hreadyout`` high and ``ahb_hresp`` low
+       from the instant ``core_rst_n`` or ``hresetn`` falls, and the egress takes ``eg_tready`` through the same
+       flag. The carrier ports close on ``bb_clk`` edges through the synchronized resets (R1g).
+     - Every run checks ``eg_tvalid`` and the AHB outputs from the first instant of each reset and ``carN_ready``
+       from the third ``bb_clk`` edge, three of them from a random start state (``resets``, ``reset_sweep``,
+       ``random``). ``make bench-bad`` fails on the RTL without each flag, and the four-state reset check
+       (``make xprop-bad``) without the egress flag.
    * - R2
      - The skew schedule was judged at SS only. At FF, 14 of 20 memory clock pins of run route-3 were more than
        15 ps off the same offsets, although the schedule is handed over for both sign-off corners.
@@ -270,8 +272,8 @@ the ports, and its change was reviewed again on its own (R1a and later rows).
      - ``workload``; ``make bench-bad`` (carrier 0 throttled fails)
 
 The port gates of R1 were then reviewed on their own, against the requirements and the changed reset sections
-only. The review found six more cases. None is fixed yet: each fix changes the RTL, and the layout of run route-4
-was already built from the RTL with the gates. They are open, and the next RTL change takes them up.
+only, and the review found six more cases (R1a to R1f). Their fixes changed the RTL after run route-4, and that
+change was reviewed again on its own (R1g to R1i).
 
 .. list-table::
    :header-rows: 1
@@ -288,45 +290,71 @@ was already built from the RTL with the gates. They are open, and the next RTL c
        slot's write enable (0.45 ns) the new one, so the pointer moves without the word. The core completes the
        fragment with a stale word before the flush request reaches it.
      - serious
-     - Open. The raw ports drive only the output gates. The FIFO write, pointer and framing take only
-       ``bb_clk``-synchronous terms, so a beat at the falling edge may be taken by the block alone, and the flush
-       then discards it.
-     - Open: a bench sweep of the ``bb_rst_n`` fall across a ``bb_clk`` cycle during a last beat
+     - Fixed. No reset port reaches the carrier write side. The FIFO write, pointers, framing and ``carN_ready``
+       take only ``bb_clk``-synchronous terms, and the demodulators must drive the carrier ports synchronously
+       to ``bb_clk``, their reset included.
+     - ``resets``: ``bb_rst_n`` falls at 12 offsets across the last beat of a fragment, which must arrive whole
+       or not at all; ``make bench-bad`` case ``reset_take_split`` (a split beat decision corrupts a byte)
    * - R1b
      - ``core_rst_n`` alone gates ``carN_ready`` while the demodulators run, so the output changes with no
        relation to ``bb_clk``. The interface's margin option leaves about 0.11 ns of each ``bb_clk`` cycle, which
        no reset timed to ``core_clk`` can aim at.
      - moderate
-     - Open. Gate ``carN_ready`` with ``bb_rst_n`` only, and close the ports for a core reset through the
-       synchronized core reset in ``bb_clk``. Require the egress neighbour to share ``core_rst_n``.
-     - Open
+     - Fixed. A core reset closes the carrier ports through its synchronizer on ``bb_clk``. The egress neighbour
+       shares ``core_rst_n``, as the interface states.
+     - ``resets``, ``reset_sweep``: ``carN_ready`` low from the third ``bb_clk`` edge after ``core_rst_n`` falls;
+       ``make bench-bad`` case ``reset_gate_carrier``
    * - R1c
      - ``core_rst_n`` alone for 64 ns. The flush is acknowledged before the core enters reset, and the core then
        holds the acknowledge low, so ``req`` falls about 72 ns after the fall and ``carN_ready`` rises at 72 to
        74 ns, while the core logic leaves reset only at about 81 ns.
      - serious
-     - Open. Hold the acknowledge high while the core is in reset, or accept only an acknowledge that rises after
-       the core reset is released. Test that ``carN_ready`` stays low until the core has left reset.
-     - Open
+     - Fixed. The read side holds the flush acknowledge high while the core is in reset, so the write side waits
+       in ``PORT_WAIT`` until the running core lets it fall.
+     - ``resets``, ``reset_sweep``: ``carN_ready`` stays low until 18 ``core_clk`` edges after ``core_rst_n``
+       rises; ``make bench-bad`` case ``reset_flush_wait``
    * - R1d
      - ``hresetn`` rises just after an ``hclk`` edge and the manager puts a write address phase in the next
        cycle, which AHB-Lite allows. The subordinate is still in its synchronized reset, drops the address phase,
        and the write completes with OKAY without taking effect.
      - serious
-     - Open. Time ``hresetn`` as a synchronous ``hclk`` input and use it as the subordinate's reset, so that it
-       leaves reset at the first edge. Test an address phase in each of the first two cycles after release.
-     - Open
+     - Fixed. The subordinate takes ``hresetn`` as a synchronous reset, released on an ``hclk`` edge by the
+       manager, and leaves reset at the first edge.
+     - ``resets``: writes in the first and the second ``hclk`` cycle after release, read back; ``make bench-bad``
+       case ``reset_host_sync``. The RTL of route-4 fails the same run.
    * - R1e
      - An AHB write is sampled and ``hresetn`` falls half a cycle later. The subordinate still captures the
        undefined ``HWDATA`` of the reset manager and raises its request, and the core commits it.
      - moderate
-     - Open. Raise the request one edge after the data capture, from a flop gated by ``hresetn``, so that a write
-       whose data phase met the fall is dropped.
-     - Open
+     - Fixed. The subordinate is in reset at the edge that ends the data phase, and its request rises one edge
+       after the write data is taken.
+     - ``resets``: a TIMEOUT write cut by ``hresetn`` half a cycle after its address must not take effect. The RTL
+       of route-4 fails the same run.
    * - R1f
      - At power-up ``hclk`` starts at 200 ns while ``core_rst_n`` is released at its minimum of 64 ns. The
        subordinate's request powers up high with a random address, and the core serves it after leaving reset.
      - moderate
-     - Open. Give each minimum length in cycles of every clock that the reset reaches, with those clocks running,
-       and let the register block ignore a request until it has seen it low after its own reset.
-     - Open
+     - Fixed. Each minimum length is given in cycles of every clock that the reset reaches, with those clocks
+       running, and the register block serves a request only after it has seen it low after its own reset.
+     - ``resets`` starts ``hclk`` at 200 ns from a random state and reads every register for its reset value. A
+       random power-up request is a write to a register only rarely, so this run has not been seen to fail on
+       the RTL of route-4, and the case is covered weakly.
+   * - R1g
+     - With a carrier port flag (the first form of the redesign), ``bb_rst_n`` falls 1 ns after an edge while the
+       demodulator still offers the last beat of a fragment. ``carN_ready`` falls at once, but the write side
+       takes the beat at the next edge, and the fragment is completed and sent although the port refused it.
+     - serious
+     - Fixed before layout. The carrier ports have no flag, and ``carN_ready`` is the write side's own ready.
+     - ``resets`` (the flag version failed it with packets of unknown id)
+   * - R1h
+     - The interface said ``carN_ready`` is low from the instant ``core_rst_n`` falls, while its Resets table gave
+       2 to 3 ``bb_clk`` edges.
+     - moderate
+     - Fixed. Both sections give the third ``bb_clk`` edge.
+     - ``resets``, ``reset_sweep``
+   * - R1i
+     - Five of the six bad inputs for ``make bench-bad`` no longer applied to the redesigned RTL, and the fault that
+       one of them planted (the ``ahb_hsel`` gate) no longer existed.
+     - moderate
+     - Fixed. The cases were rebuilt on the new RTL, and three new ones stand for R1a, R1c and R1d.
+     - ``make bench-bad``

@@ -94,15 +94,16 @@ to = ["u_bb_reset.asserted"]
 modes = ["func"]
 reason = "asynchronous carrier reset, asserted and released through a synchronizer in bb_clk"
 
+# The AHB manager releases hresetn on an hclk edge, so the subordinate takes it as a synchronous reset and can
+# serve an address phase in the first cycle after the release. The AHB port flag has one stage for the same
+# reason: it must open at that first edge, and its release is timed by the recovery check against hclk.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["hresetn"]
 to = ["u_host_flag.*"]
 modes = ["func"]
-reason = "asynchronous AHB reset, setting the AHB port flag at once through its asynchronous set"
+reason = "hresetn sets the one-stage AHB port flag at once through its asynchronous set; the manager releases hresetn on an hclk edge, and the flag's release is timed by its recovery check, so the flag needs no second stage and opens at the edge where the subordinate leaves reset"
 
-# The AHB manager releases hresetn on an hclk edge, so the subordinate takes it as a synchronous reset and can
-# serve an address phase in the first cycle after the release.
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
