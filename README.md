@@ -8,22 +8,17 @@ ASAP7 block (`hawaiite_bgd`) with 16 SRAM macros.
 
 ![Routed design](runs/route.png)
 
-The picture shows the final database of run `route-4`, with power nets hidden: the eight fragment banks along the
+The picture shows the final database of run `release-1.0`, with power nets hidden: the eight fragment banks along the
 south edge as four facing pairs, the static-chain pair and the descriptor and context macros in the northwest, and
 the northeast keep-out. The buses cross the bank row on M6 (light blue). The placed design is in `runs/place.png`.
 
-**Status.** The design is not signed off. Run `route-4` (`runs/route-4.rst`) rebuilt the RTL of commit d67ba71,
-which adds the reset gates at the handshake ports, on the 280 x 187 um outline, and the whole `signoff run` on its
-final database is recorded in `runs/signoff.csv`. DRC, LVS, routing, placement, equivalence, the rtl comparison,
-the bench, coverage, mutants and the outline goal pass. Crossings, the netlist simulation, power and IR drop failed
-in that run on a missing crossing entry and a testbench that the gate-level build could not compile, and passed when
-run again on the same database after both fixes. Open, each with its figure in `signoff/pending`:
-the reset gates to `ahb_hreadyout`, `ahb_hresp` and `carN_ready`, which cannot meet the one-period bound from an
-asynchronous port against those outputs' budgets (-410.2 ps at SS); hold in shift (-35.0 ps at SS, against
--172.6 ps in route-3); 10 pins over the slew limit; one register's clock slew at TT (64.6 ps against 60 ps); and the
-core_clk tree, which came out 40 ps later than route-3's and misses insertion (384.9 ps against 350 ps), skew
-(80.6 ps against 80 ps) and the schedule at two memory pins. The static IR drop now passes (2.49% on VSS, 2.12% on VDD, against 3.17% in route-3). A separate review of the reset gates found six
-more cases (R1a to R1f in `doc/design_review.rst`), which need an RTL change and are open.
+**Status.** The design is not signed off. Run `release-1.0` (`runs/release-1.0.rst`), a clean build of commit
+c1bc1ca, passes every sign-off check but two: clock slew at 11 clock pins (109.8 ps at TT against 60 ps) and signal
+slew at 8 pins at SS and 39 at FF (worst 0.3365 ns against 0.32 ns), both in `signoff/pending`. Setup and hold pass
+in both modes at every corner (+4.0 ps setup at SS, +0.3 ps hold at FF), and the project's clock check passes at SS
+and FF (latest sink 342.1 ps, skew 76.2 ps, every scheduled pin within 15 ps). The figures in the table below are
+still those of run `route-4` except where the record of `release-1.0` gives newer ones. The hand-off views of
+`release-1.0` were not delivered.
 
 The planned size was first estimated at 49,000 placed standard cells. No allowed ingress FIFO depth reaches it
 (59,359 cells at depth 6, 63,825 at depth 8), so the specification corrects it to about 61,000; run `route-4` placed
