@@ -119,10 +119,21 @@ stage reached. Area is standard-cell area without taps and fill.
      - 69,511
      - 10,208
 
+   * - ``release-1.0``
+     - commit dfe670a (port flags, carrier ports on bb_clk), clean build of c1bc1ca
+     - sign-off
+     - +4.0
+     - 0
+     - +0.3
+     - not recorded
+     - 0 (router); 0 (sign-off deck)
+     - 68,359 (placed, with taps and fill counted by sign-off)
+     - 10,094
 Records: ``placement.rst`` (the placement runs, the cell count and the outline), ``mutants-baseline.rst`` (the
 netlist simulation fault found by the mutants check), ``cts-trial.rst`` (the first clock tree trials),
 ``cts-schedule.rst`` (the clock tree with the memory schedule, leaf clusters and channel blockages),
 ``route-1.rst`` (global and detailed route of the final RTL), ``route-2.rst`` (power grid, clock buffer placement,
 shift clock balance and the ECO stage), ``route-3.rst`` (baseband balance in shift, global-route margins and the
 threshold-voltage ECO) and ``route-4.rst`` (outline of 280 x 187 um, stitches beside the macros, shift hold repair,
-and the trials stopped on the way).
+and the trials stopped on the way) and ``release-1.0.rst`` (port flags, tree balance on measured arrivals, LVT
+scan clock chains).

@@ -16,8 +16,8 @@ the northeast keep-out. The buses cross the bank row on M6 (light blue). The pla
 c1bc1ca, passes every sign-off check but two: clock slew at 11 clock pins (109.8 ps at TT against 60 ps) and signal
 slew at 8 pins at SS and 39 at FF (worst 0.3365 ns against 0.32 ns), both in `signoff/pending`. Setup and hold pass
 in both modes at every corner (+4.0 ps setup at SS, +0.3 ps hold at FF), and the project's clock check passes at SS
-and FF (latest sink 342.1 ps, skew 76.2 ps, every scheduled pin within 15 ps). The figures in the table below are
-still those of run `route-4` except where the record of `release-1.0` gives newer ones. The hand-off views of
+and FF (latest sink 342.1 ps, skew 76.2 ps, every scheduled pin within 15 ps). Each row of the table below names its run;
+rows not yet measured again keep their `route-4` figures. The hand-off views of
 `release-1.0` were not delivered.
 
 The planned size was first estimated at 49,000 placed standard cells. No allowed ingress FIFO depth reaches it
@@ -34,18 +34,18 @@ The planned size was first estimated at 49,000 placed standard cells. No allowed
 | Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `route-4` |
 | Utilization outside the keep-out | 53% at the start | 52.9% at the floorplan, 53.1% placed, 55.8% routed | `route-4` (`check_floorplan.tcl`, `check_cells.tcl`) |
 | Setup at SS and hold at FF after global route and repair | met | +30.3 ps, +7.0 ps (global-route parasitics) | `route-4` global route |
-| Setup and hold in both modes, SS and FF, routed and extracted | met | func: met except the reset gates to the AHB and carrier handshake outputs (-410.2 ps at SS); shift hold -35.0 ps at SS, -26.6 ps at FF (missed) | `route-4` `signoff` slack |
-| core_clk insertion delay at every sink | at most 350 ps | 384.9 ps at SS (missed), 269.5 ps at FF | `route-4` final (`check_clock.tcl`) |
-| Skew among unscheduled sinks | at most 80 ps | 80.6 ps at SS (missed), 65.5 ps at FF | `route-4` final |
-| Scheduled offsets within 100 ps of nominal | met | largest 57.6 ps at SS | `route-4` final |
-| Latencies within 15 ps of the schedule, at SS and at FF | routed | 18 of 20 pins at SS (worst +17.2 ps), 14 of 20 at FF (worst +23.2 ps) (missed) | `route-4` final |
-| Hold buffers | under 10% of cell area after routing | 5.58% | `route-4` final (`check_cells.tcl`) |
-| SLVT share of cells | at most 32% | 3.70% | `route-4` final |
+| Setup and hold in both modes, SS and FF, routed and extracted | met | +4.0 ps setup at SS, +0.3 ps hold at FF, shift hold +11.5 ps at SS (closed) | `release-1.0` `signoff` slack |
+| core_clk insertion delay at every sink | at most 350 ps | 342.1 ps at SS, 242.7 ps at FF (closed) | `release-1.0` final (`check_clock.tcl`) |
+| Skew among unscheduled sinks | at most 80 ps | 76.2 ps at SS, 59.5 ps at FF (closed) | `release-1.0` final |
+| Scheduled offsets within 100 ps of nominal | met | largest 60.0 ps at SS | `release-1.0` final |
+| Latencies within 15 ps of the schedule, at SS and at FF | routed | 20 of 20 at SS (worst +13.6 ps), 20 of 20 at FF (worst +14.4 ps) (closed) | `release-1.0` final |
+| Hold buffers | under 10% of cell area after routing | 4.99% | `release-1.0` final (`check_cells.tcl`) |
+| SLVT share of cells | at most 32% | 3.06% | `release-1.0` final |
 | Static IR drop per rail | at most 3% | 2.12% VDD (14.8 mV), 2.49% VSS (17.5 mV), worst at the pins of register file g_context[1]; 124.3 mW at TT on the workload | `route-4` `signoff` ir |
 | DRC | no marker beyond a stock block's | 0 in 107 of 532 windows | `route-4` `signoff` drc |
-| Clock slew | at most 60 ps | 64.6 ps at TT at one register (missed) | `route-4` `signoff` clocks |
-| Signal slew | at most 320 ps | 10 pins over at SS, worst 329 ps (missed) | `route-4` `signoff` electrical |
-| Scan shift through every chain | all 8 chains | 8 chains of 1,481 pass on the final netlist | `route-4` final (`scan_shift_sim.sh`) |
+| Clock slew | at most 60 ps | 109.8 ps at TT, 11 pins (open) | `release-1.0` `signoff` clocks |
+| Signal slew | at most 320 ps | 8 pins over at SS, 39 at FF, worst 336.5 ps (open) | `release-1.0` `signoff` electrical |
+| Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist | `release-1.0` final (`scan_shift_sim.sh`) |
 | RTL coverage (lines, branches) | 90% | 98.4%, 97.5% | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the survivor (`bgd_egress.sv:78`) is proved equivalent by `make formal` | `signoff` mutants |
 
