@@ -348,7 +348,28 @@ foreach inst [$block getInsts] {
 result [expr {[llength $unconnected] == 0}] supply_pins "[llength $unconnected] unconnected [lrange $unconnected 0 4]"
 
 # Scan
+# Whether a net is driven by a block port, directly or through buffers that the flow inserted
+proc from_port {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      return 0
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+  return 0
+}
+
 set plain {}
+set port_flags {}
 set scan_flops 0
 set loose {}
 set scan_enable_nets {}
@@ -375,7 +396,22 @@ if {$scan_en ne "NULL"} {
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {^DLL} $master]} {
-    lappend plain [$inst getName]
+    # The port flags are the specification's only registers with an asynchronous set or reset and are left
+    # out of the chains. A flop passes as one only when it is the kit's asynchronous set/reset flop inside a
+    # port flag instance and a reset port drives its SETN or RESETN; every other plain flop fails the check.
+    set async_pins {}
+    if {[string match DFFASRHQN* $master]} {
+      foreach pin {SETN RESETN} {
+        if {[from_port [[$inst findITerm $pin] getNet]]} {
+          lappend async_pins $pin
+        }
+      }
+    }
+    if {[llength $async_pins] && [regexp {^u_[a-z]+_flag[./]} [$inst getName]]} {
+      lappend port_flags [$inst getName]
+    } else {
+      lappend plain [$inst getName]
+    }
   }
   if {[string match SDFH* $master]} {
     incr scan_flops
@@ -386,7 +422,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-result [expr {[llength $plain] == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, [llength $plain] other flops [lrange $plain 0 4]"
+result [expr {[llength $plain] == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, [llength $plain] other flops [lrange $plain 0 4]; [llength $port_flags] port flags off the chains: $port_flags"
 result [expr {[llength $loose] == 0 && $scan_flops > 0}] scan_enable "[llength $loose] scan flops without scan_en or a driven SI [lrange $loose 0 4]"
 
 if {$failures} {
