@@ -272,6 +272,85 @@ foreach inst [$block getInsts] {
   $clock_pin connect [[$target findITerm Y] getNet]
 }
 puts "Clock gates moved to the top tree: $moved_gates, registers moved to the register tree: $moved_registers"
+
+# Leaves that span two groups of registers
+# The builder splits a gated clock's registers by count, and the moves above take a register to the nearest leaf
+# with room, so a leaf can drive registers in two places. In release-1.0, the leaf of u_egress.g_capture[3] at
+# x = 163 um drove seven capture registers beside it and three at x = 119 um, and its wire gave 109.8 ps of clock
+# slew at TT against the limit of 60 ps. A leaf whose registers span more than the cluster diameter along
+# either axis is cut at the widest gap between neighbouring registers on that axis. The part away from the
+# buffer gets a copy of the buffer at its centre, on the same input net, and the buffer moves to the centre of
+# what it keeps. The tree balance below then measures the new leaves with the rest.
+proc leaf_registers {buffer} {
+  set registers {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} { return {} }
+    if {[$master isSequential] && ![$master isBlock]} { lappend registers $iterm }
+  }
+  return $registers
+}
+
+proc centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+set split_span [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+set split_leaves 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set split_now 0
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    set registers [leaf_registers $buffer]
+    if {[llength $registers] < 2} continue
+    set widest {}
+    foreach axis {0 1} {
+      set sorted [lsort -integer -index 0 [lmap iterm $registers {
+        list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+      }]]
+      set span [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]
+      if {$span <= $split_span} continue
+      for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i 0] - [lindex $sorted [expr {$i - 1}] 0]}]
+        if {$widest eq "" || $gap > [lindex $widest 0]} { set widest [list $gap $axis $i $sorted] }
+      }
+    }
+    if {$widest eq ""} continue
+    lassign $widest gap axis index sorted
+    set low [lmap entry [lrange $sorted 0 [expr {$index - 1}]] {lindex $entry 1}]
+    set high [lmap entry [lrange $sorted $index end] {lindex $entry 1}]
+    set position [lindex [$buffer getLocation] $axis]
+    lassign [list $low $high] keep away
+    if {abs([lindex [centre $high] $axis] - $position) < abs([lindex [centre $low] $axis] - $position)} {
+      lassign [list $high $low] keep away
+    }
+    set net [[$buffer findITerm Y] getNet]
+    set name "clkbuf_split_[incr split_leaves]_[$buffer getName]"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType [$net getSigType]
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $away {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[centre $away]
+    $copy setPlacementStatus PLACED
+    $buffer setLocation {*}[centre $keep]
+    incr split_now
+  }
+  puts "Leaves split at a gap between their registers, pass $pass: $split_now"
+  if {$split_now == 0} break
+}
 estimate_parasitics -placement
 
 # The builder's dummy loads are buffers whose output is left unconnected
