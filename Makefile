@@ -360,6 +360,34 @@ schedule-table: $(CHECK_DIR)/clock_slow.rpt $(CHECK_DIR)/clock_fast.rpt $(LATENC
 	  $(CHECK_DIR)/clock_fast.rpt --latency $(LATENCY_REPORTS) --out $(SCHEDULE_TABLE)
 	@echo "schedule table of run $(SCHEDULE_RUN) in $(SCHEDULE_TABLE)"
 
+# Pin table of the integration notes, read from the final database unless CHECK_DB is given on the command
+# line or in the environment. PIN_TABLE_RUN must name the run that the database comes from. pin-table-bad
+# passes only when the table rejects a port without a pin shape, a pin off the edge and a port of no
+# interface, planted in the session's copy of the database.
+.PHONY: pin-table pin-table-bad
+PIN_TABLE     ?= doc/pin_table.rst
+PIN_TABLE_RUN ?=
+PIN_TABLE_DB  := $(if $(filter file,$(origin CHECK_DB)),$(FLOW_DIR)/final.odb,$(CHECK_DB))
+
+pin-table: $(PIN_TABLE_DB)
+	@[ -n "$(strip $(PIN_TABLE_RUN))" ] || { echo "PIN_TABLE_RUN must name the run of $<"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$< PIN_TABLE=$(PIN_TABLE) PIN_TABLE_RUN="$(PIN_TABLE_RUN)" $(OPENROAD) scripts/pin_table.tcl \
+	  > $(CHECK_DIR)/pin_table.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|PIN TABLE)" $(CHECK_DIR)/pin_table.log || tail -5 $(CHECK_DIR)/pin_table.log; exit $$status
+
+pin-table-bad: $(PIN_TABLE_DB)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/pin_table_bad.rst
+	@if CHECK_DB=$< PIN_TABLE=$(CHECK_DIR)/pin_table_bad.rst PIN_TABLE_RUN=bad $(OPENROAD) tests/cases/pin_table_bad.tcl \
+	  > $(CHECK_DIR)/pin_table_bad.log 2>&1; then echo "the faulty pins passed"; exit 1; fi
+	@grep -E "^FAIL" $(CHECK_DIR)/pin_table_bad.log || { tail -5 $(CHECK_DIR)/pin_table_bad.log; exit 1; }
+	@grep -q "^FAIL unplaced: .*eg_tlast" $(CHECK_DIR)/pin_table_bad.log || { echo "not detected: port without a pin"; exit 1; }
+	@grep -q "^FAIL off_edge: .*car2_valid" $(CHECK_DIR)/pin_table_bad.log || { echo "not detected: pin off the edge"; exit 1; }
+	@grep -q "^FAIL ungrouped: .*spare_in" $(CHECK_DIR)/pin_table_bad.log || { echo "not detected: port of no interface"; exit 1; }
+	@[ ! -e $(CHECK_DIR)/pin_table_bad.rst ] || { echo "a table was written from the faulty pins"; exit 1; }
+	@echo "the three planted faults were detected"
+
 check-cells: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DB=$< CHECK_REPORT=$(CHECK_DIR)/cells.rpt $(OPENROAD) scripts/check_cells.tcl > $(CHECK_DIR)/cells.log 2>&1; \

@@ -1,17 +1,19 @@
 Hawaiite-BGD integration notes
 ==============================
 
-``hawaiite_bgd`` is one flat ASAP7 block with 16 SRAM macros, closed at 1.0625 GHz on ``core_clk``. These notes
-give what the chip needs in order to place, power, clock and time it. Every figure below comes from the final
-database of run ``route-4``, which is not signed off (see the last section), except where a section names ``route-3``. The behaviour at the ports is given in the *Hawaiite-BGD interface*.
+``hawaiite_bgd`` is one flat ASAP7 block with 16 SRAM macros, closed at 1.0625 GHz on ``core_clk``. These notes give
+what the chip needs in order to place, power, clock and time it. Every figure comes from run ``release-1.0``, a clean
+build of commit ``c1bc1ca`` from an empty build folder, and its final database. That run is not signed off, because
+two slew limits are still missed (see the last section). The behaviour at the ports is given in the *Hawaiite-BGD
+interface*.
 
 Views
 -----
 
-``make views`` writes every view from the final database into ``build/views/`` and then reads each one back with
-the tool that consumes it. The stage fails on an error, on a warning while OpenSTA reads a view, and on a loaded
-driver that the SPEF leaves without parasitics. ``make views-bad`` shows a truncated SPEF, a netlist with an unknown cell and an
-abstract with M9 blocked being rejected.
+``make views`` writes every view from the final database into ``build/views/`` and then reads each one back with the
+tool that consumes it. The stage fails on an error, on a warning while OpenSTA reads a view, and on a loaded driver
+that the SPEF leaves without parasitics. ``make views-bad`` shows that a truncated SPEF, a netlist with an unknown
+cell and an abstract with M9 blocked are rejected.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ abstract with M9 blocked being rejected.
      - the final GDS merge, copied
      - (checked by sign-off DRC and LVS)
    * - ``hawaiite_bgd.lef``
-     - ``write_abstract_lef``, obstructions rewritten
+     - ``write_abstract_lef``, obstructions written again
      - OpenROAD, as a macro in a wrapper of the netlist's ports
    * - ``hawaiite_bgd.v``
      - ``write_verilog`` without fill, tap and supply pins
@@ -39,151 +41,158 @@ abstract with M9 blocked being rejected.
      - ``write_sdc`` after the SPEF of both corners is read
      - OpenSTA on the netlist and SPEF, at each corner
 
-The mode SDCs stand alone. Their port budgets are already resolved to reference pins at the extracted mean clock
-arrival, so they need none of the sign-off helpers that the source constraints read. Read back on the netlist and
-SPEF of run ``route-4``, they give setup -410.2 ps (the reset gates to the AHB outputs, see the last section) and
-hold +26.2 ps at SS, and setup -361.2 ps and hold +0.9 ps at FF in func.
+In run ``release-1.0`` every read-back passed. The netlist links 68,375 instances (16 of them macros) and 671 ports,
+and the abstract gives 671 signal pins on their edges and layers, 26 M9 shapes each for ``VDD`` and ``VSS``, and the
+keep-out blocked on 20 layers. The mode SDCs stand alone. Their port budgets are already resolved to reference pins
+at the extracted mean clock arrival, so they need none of the sign-off helpers that the source constraints read.
+Read back on the netlist and SPEF, they give the following worst slacks (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Mode
+     - Setup
+     - Hold
+   * - SS
+     - func
+     - +4.0
+     - +22.2
+   * - SS
+     - shift
+     - +4,474.9
+     - +6.4
+   * - FF
+     - func
+     - +163.4
+     - +0.3
+   * - FF
+     - shift
+     - +4,604.5
+     - +2.3
 
 The timing models are written from the functional constraints without the fabric's driving cells, so that the chip
-applies its own. Each clock port carries its insertion delay as a clock-tree-path arc. Five ports have no arc:
-``scan_clk``, ``scan_en`` and ``scan_test_mode``, which func holds, ``ahb_htrans[0]``, which the logic never reads,
-and ``eg_tkeep[0]``, which is tied high.
+applies its own. ``bb_clk``, ``core_clk`` and ``hclk`` carry their insertion delay as a clock-tree-path arc. In run
+``release-1.0`` each model has 1,106 arcs on 666 of the 671 ports. The five ports without an arc are ``scan_clk``,
+``scan_en`` and ``scan_test_mode``, which func holds, ``ahb_htrans[0]``, which the logic never reads, and
+``eg_tkeep[0]``, which is tied high.
 
-The SPEF annotates every net that has a load. Each corner leaves 555 drivers without parasitics, and none of them
-drives anything, so there is no wire to extract:
-
-* 553 dummy loads (``clkload*``) that the tree builder adds to balance its leaves. Their inputs load the tree and
-  are annotated, and their outputs are left open.
-* The input port ``ahb_htrans[0]``, which has no load.
-* ``place12886/Y``, a BUFx2 left by placement repair whose output drives nothing. It costs only its input pin on
-  net ``_009228_``.
+The SPEF annotates every net that has a load. In run ``release-1.0`` each corner leaves 496 drivers without
+parasitics, and none of them drives anything, so there is no wire to extract. They are 495 dummy loads
+(``clkload*``) that the tree builder adds to balance its leaves, whose inputs load the tree and are annotated, and
+the unread input ``ahb_htrans[0]``.
 
 Outline and keep-out
 --------------------
 
-From run ``route-4`` the block is a rectangle of 280 x 187 um. Its northeast corner, 70 x 62.33 um from
-(210, 124.667) to the corner, is kept out for the PLL loop filter. Nothing of the block is inside it, and nothing of the chip may cross it.
-The abstract blocks every routing and cut layer from V0 to Pad over the keep-out, and M1 to M8 over the whole
-outline, since the block routes its signals on M1 to M7 and its own grid on M8. M9 outside the keep-out carries only
-the block's supply pins, so the chip's grid can land on them.
+The block is a rectangle of 280 x 187 um. Its northeast corner, 70 x 62.333 um from (210, 124.667) to the corner, is
+kept out for the loop filter of the fabric PLL. Nothing of the block is inside it, and nothing of the chip may cross
+it. In the final database of run ``release-1.0`` the floorplan check finds no cell, row, wire or strap in the
+keep-out. The abstract blocks every routing and cut layer from V0 to Pad over the keep-out, and M1 to M8 over the
+whole outline, since the block routes its signals on M1 to M7 and its own grid on M8. Outside the keep-out M9 carries
+only the block's supply pins, so the chip's grid can land on them.
 
 Pins
 ----
 
-Signal pins sit on the outline on M4 (west and east edges) and M5 (south and north edges). The positions below are
-read from the database of ``route-3`` (282 x 188 um), in um from the southwest corner. The floorplan places the pins
-by the same rules on the outline of ``route-4``, so the order and sides hold, while the positions move with the
-outline and are to be read again from the release database.
+Signal pins sit on the outline, on M4 on the west and east edges and on M5 on the south and north edges. The carriers
+are stacked from ``car0`` at the top of the west edge down to ``car3``, the egress pins sit on the east edge below the
+keep-out, and ``core_clk`` enters on the north edge next to the keep-out, toward the PLL. ``ahb_htrans[0]`` is not
+read and stands apart from the other AHB pins, beside ``scan_in``. The table is generated from the final database by
+``make pin-table``, which fails on a port without a placed pin, a pin off the die edge and a port of no interface.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 10 10 36
-
-   * - Interface
-     - Pins
-     - Edge
-     - Layer
-     - Position
-   * - ``car0_*``
-     - 96
-     - West
-     - M4
-     - y 142.1 to 151.2
-   * - ``car1_*``
-     - 96
-     - West
-     - M4
-     - y 97.1 to 106.2
-   * - ``car2_*``
-     - 96
-     - West
-     - M4
-     - y 82.9 to 92.0
-   * - ``car3_*``
-     - 96
-     - West
-     - M4
-     - y 37.8 to 47.0
-   * - ``bb_clk``, ``bb_rst_n``
-     - 2
-     - West
-     - M4
-     - y 94.1 and 94.0
-   * - ``eg_*``
-     - 172
-     - East
-     - M4
-     - y 81.5 to 97.9
-   * - ``ahb_*``
-     - 90
-     - South
-     - M5
-     - x 60.3 to 70.0, ``ahb_htrans[0]`` at x 2.0
-   * - ``hclk``, ``hresetn``
-     - 2
-     - South
-     - M5
-     - x 61.5
-   * - ``scan_in[7:0]``
-     - 8
-     - South
-     - M5
-     - x 2.1 to 2.8
-   * - ``scan_out[7:0]``, ``scan_clk``, ``scan_en``, ``scan_test_mode``
-     - 11
-     - South
-     - M5
-     - x 60.4 to 61.4
-   * - ``core_clk``, ``core_rst_n``
-     - 2
-     - North
-     - M5
-     - x 201.6 and 201.5, next to the keep-out
+.. include:: pin_table.rst
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are the block's M9 straps, 26 of each, 1.6 um wide and vertical, at a pitch of 10.8 um. They run from y 1.071 to 186.849, and those below the keep-out end at y 124.333. Beneath them the block
-has its own M8 mesh at 10.8 um, M5 stitches and the M1 and M2 followpins.
+``VDD`` and ``VSS`` are the block's vertical M9 straps, 1.6 um wide at a pitch of 10.8 um, with each ``VDD`` strap
+2 um east of its ``VSS`` strap. The straps beneath the keep-out stop about 1 um short of it (see the pin table).
+Beneath them the block has its own M8 mesh at 10.8 um, M5 stitches, M5 straps over the macros and the M1 and M2
+followpins, as derived in the *Hawaiite-BGD specification*, Power grid and IR drop.
 
-The static IR analysis of ``route-4`` takes 3 mW for each 256x128 macro and 1.5 mW for each other macro (39 mW in
-all) and the logic's power from the activity of the testbench's workload run, at 0.7 V, measured from the block's
-own M9 pins (124.3 mW in all at TT). It gives 2.12% on VDD and 2.49% on VSS, against the specification's 3%, at the
-supply pins of the register file ``g_context[1]``. Every rail end beside a macro has an M5 stitch pair just outside
-the halo, which took route-3's worst tile (3.17%, a clock buffer at a rail end) off. The chip
-must budget the drop of its own grid down to these pins separately, since the two add.
+The static IR analysis takes the specification's macro power at full rate, 3 mW for each 256x128 macro and 1.5 mW for
+each other macro. The logic's power comes from the activity of the testbench's workload run, which carries 99.4 Gb/s
+of carrier traffic at the three functional clock rates. In run ``release-1.0`` the power check gives 124.3 mW at TT on
+that run, and the analysis, taken at 0.7 V from the block's own M9 pins, gives a drop of 2.12% (14.8 mV) on ``VDD``
+and 2.49% (17.5 mV) on ``VSS``, against the specification's 3%. The worst tile on both rails is at the supply pins of
+the register file ``g_context[1]``. The chip must budget the drop of its own grid down to these pins separately,
+because the two drops add.
 
 Clocks
 ------
 
-Each clock enters at its own pin and passes a clock mux that selects ``scan_clk`` in scan mode. The chip's tree must
+Each functional clock enters at its own pin and passes a clock mux (``bgd_clock_mux``) that selects ``scan_clk``
+when ``scan_test_mode`` is high. ``bb_clk`` enters on the west edge between carriers 1 and 2, ``hclk`` and
+``scan_clk`` on the south edge among the AHB and scan pins, and ``core_clk`` on the north edge. The chip's tree must
 balance its registers against the latencies below, which the Liberty views also carry as insertion delay. The
-``core_clk`` memory clock pins are scheduled early to give the macro reads more of the cycle.
+``core_clk`` memory clock pins are scheduled early, to give the macro reads more of the cycle, and each offset is
+listed with the path that it serves.
 
 .. include:: clock_schedule.rst
 
-In shift, OpenSTA gives no arrival to the 4,396 registers behind clock gates, because it passes no edge through a
-gate whose test enable is held high, so the ``scan_clk`` figures cover the other registers.
+In shift, OpenSTA gives no arrival to the registers behind clock gates (the note in the last table), because it
+passes no edge through a gate whose test enable is held high, so the ``scan_clk`` figures cover the other registers.
 
 Resets
 ------
 
-``core_rst_n``, ``bb_rst_n`` and ``hresetn`` are active low and asserted asynchronously. ``core_rst_n`` and
-``bb_rst_n`` are synchronized inside the block, and ``hresetn`` must be released on an ``hclk`` edge, because the AHB
-subordinate takes it as a synchronous reset. They must be held low for at least 64, 40 and 20 ns with every clock
-that they reach running. Their effects, what the block assumes of its neighbours' resets, and when each port is
-defined after power-up are in the Resets section of the *Hawaiite-BGD interface*. ``eg_tvalid``, ``ahb_hreadyout``
-and ``ahb_hresp`` are idle from the instant their reset port falls. ``carN_ready`` closes on ``bb_clk`` edges, and
-the demodulators must drive the carrier ports synchronously to ``bb_clk`` in reset too.
+The three reset ports are active low and asserted asynchronously. ``core_rst_n`` and ``bb_rst_n`` are synchronized
+inside the block, so their release need not meet a clock edge. ``hresetn`` must be released on an ``hclk`` edge,
+because the AHB subordinate takes it as a synchronous reset. Each reset must be held low for its minimum length with
+every clock that it reaches running. The lengths are derived in the *Hawaiite-BGD specification*, Resets, and the
+effects of each reset in the *Hawaiite-BGD interface*, Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 28 42
+
+   * - Port
+     - Minimum
+     - In cycles
+     - Handshake outputs at the fall
+   * - ``core_rst_n``
+     - 64 ns
+     - 68 ``core_clk``, 31 ``bb_clk``, 25 ``hclk``
+     - ``eg_tvalid`` low at once, through the egress port flag, and ``carN_ready`` low 2 to 3 ``bb_clk`` edges later
+   * - ``bb_rst_n``
+     - 40 ns
+     - 20 ``bb_clk``, 42 ``core_clk``
+     - ``carN_ready`` low 2 to 3 ``bb_clk`` edges later
+   * - ``hresetn``
+     - 20 ns
+     - 8 ``hclk``
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` low at once, through the AHB port flag
+
+The port flags (``bgd_port_flag``, a flop with asynchronous set and reset) hold the egress and AHB handshakes idle
+from the instant their reset port is low, at power-up too, before any clock has run. A flag's set and reset pins are
+timed by recovery checks, which run ``release-1.0`` meets with 837.1 ps to spare at SS. The timing tools do not time
+a path through a flop's asynchronous set to its output, so the fall of a reset port reaches ``eg_tvalid``,
+``ahb_hreadyout`` and ``ahb_hresp`` as an untimed event, within the flop's set-to-output delay and one gate. The
+carrier ports have no flag and close on ``bb_clk`` edges, so at power-up ``carN_ready`` is defined from the third
+``bb_clk`` edge with ``bb_rst_n`` low. The data outputs are undefined until the reset of their domain has acted.
+
+The block assumes the following of its neighbours:
+
+- The demodulators are reset by ``bb_rst_n`` and drive the carrier ports synchronously to ``bb_clk`` at all times,
+  in their own reset too.
+- The egress neighbour shares ``core_rst_n`` and treats it as a reset of the stream, so a beat that was offered when
+  ``core_rst_n`` fell is withdrawn and never sent.
+- The AHB manager is reset by ``hresetn`` and releases it on an ``hclk`` edge.
+- The neighbour that shares a reset ignores the port while it is itself in reset.
 
 Port timing
 -----------
 
-Budgets are counted from the mean clock arrival at the registers of the port's clock (ps).
+Budgets are counted from the mean clock arrival at the registers of the port's clock (ps). In run ``release-1.0``
+every port register lies within 10.4 ps (``bb_clk``), 2.6 ps (``hclk``) and 32.1 ps (``core_clk``) of that mean
+at SS. The constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input, a ``BUFx4_ASAP7_75t_R`` driving every
+clock port and 5 fF on every output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 28
+   :widths: 30 12 16 16 26
 
    * - Ports
      - Mode
@@ -205,46 +214,127 @@ Budgets are counted from the mean clock arrival at the registers of the port's c
      - 0 to 1,250
      - 0 to 1,250
      - ``hclk``
-   * - Every functional and scan port
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - func
+     - 941 bound
+     - 941 bound
+     - none
+   * - Reset ports
+     - func
+     - 941 bound
+     -
+     - none (asynchronous)
+   * - Every functional port and ``scan_in[*]``, ``scan_out[*]``
      - shift
      - 0 to 4,000
      - 0 to 4,000
      - ``scan_clk``
-   * - Reset ports
-     - both
-     - 941 bound
-     -
-     - none (asynchronous)
 
-In shift the tester drives and strobes the functional ports on ``scan_clk`` in the same window as the chains. The
-scan ports in func, and every crossing between the three functional clocks, are bounded by one ``core_clk`` period
-without a hold check.
+A bound is a maximum delay of one ``core_clk`` period that ignores clock latency and has no hold check, and every
+crossing between the three functional clocks takes the same bound. In shift the tester drives and strobes the
+functional ports on ``scan_clk`` in the same window as the chains, and holds the three reset ports high. Setup
+uncertainty is 3% of each period and hold uncertainty 8 ps, with 5% of on-chip variation on cells and wires.
 
 Scan
 ----
 
 Scan mode has two settings. ``scan_test_mode`` high selects ``scan_clk`` at every clock mux and blocks every memory
 write, and ``scan_en`` high then shifts the eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched by location after global placement, eight of 1,481 flops in ``route-3``, and two DLLx1 lockup latches
-(``scan_lockup_*``) join the segments of different clock trees. The chain order is in the flow's scan report of the
-run. The shift simulation passed all eight chains on the final netlist of ``route-3``.
+stitched by location after global placement, by clock tree, with the small ``hclk`` and ``bb_clk`` trees first. A
+DLLx1 lockup latch (``scan_lockup_*``) joins the segments of two trees, and a synchronizer is kept whole within one
+chain and never at its end. In run ``release-1.0`` the chains hold 11,843 of the 11,846 registers. The three flops
+of the port flags are the only registers off the chains, because they have an asynchronous set and reset.
+
+Every scan flop (SDFH) passes its bit on through its inverting output, so a chain of odd length delivers
+``scan_in`` inverted at ``scan_out``. The order of every chain is in ``build/flow/scan_chains.rpt``, which the scan
+stage writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 30 18 24
+
+   * - Chain
+     - Flops
+     - Clock trees
+     - Lockup latches
+     - At ``scan_out``
+   * - 0
+     - 1,480
+     - ``hclk``, ``bb_clk``
+     - 1
+     - as shifted in
+   * - 1
+     - 1,480
+     - ``bb_clk``, ``core_clk``
+     - 1
+     - as shifted in
+   * - 2
+     - 1,481
+     - ``core_clk``
+     - 0
+     - inverted
+   * - 3
+     - 1,480
+     - ``core_clk``
+     - 0
+     - as shifted in
+   * - 4
+     - 1,480
+     - ``core_clk``
+     - 0
+     - as shifted in
+   * - 5
+     - 1,481
+     - ``core_clk``
+     - 0
+     - inverted
+   * - 6
+     - 1,480
+     - ``core_clk``
+     - 0
+     - as shifted in
+   * - 7
+     - 1,481
+     - ``core_clk``
+     - 0
+     - inverted
+
+The shift simulation passed all eight chains on the final netlist of run ``release-1.0``, with no mismatch and no
+unknown bit in 3,026 shift cycles.
 
 Estimates
 ---------
 
 The SRAM macros have only a typical-corner Liberty, so at SS and FF they are timed with that view derated by 10%.
-Every figure that involves a macro's access, setup or hold time is therefore an estimate: the timing models' arcs
-through the banks, descriptors, static chain and context register files, the memory clock schedule and its reason,
-and the macro power of the IR analysis, which is assumed rather than taken from the macros.
+Every figure that involves a macro's access, setup or hold time is therefore an estimate. These are the timing
+models' arcs through the banks, descriptors, static chain and context register files, the memory clock schedule and
+its reason, and the slack of every path that starts or ends at a macro. The macro power of the IR analysis is
+assumed rather than taken from the macros, so the power and the IR drop are estimates too.
 
-Not run
--------
+Sign-off and what was not run
+-----------------------------
 
-The views have not been used at the chip level. No chip-level placement, routing, flat timing or IR analysis has read
-them, so the abstract's pin access and the timing models' accuracy against flat timing are unchecked. The abstract
-carries no antenna figures. Run ``route-4`` misses the one-period bound on the reset gates to ``ahb_hreadyout``,
-``ahb_hresp`` and ``carN_ready`` (-410.2 ps at SS), shift hold (-35.0 ps at SS), ten slew limits, one register's
-clock slew at TT, and the core_clk insertion, skew and schedule targets, as listed in the project's open items, and
-its views were made from that database. Each view session reports 514 drivers without a load: 508 tree dummy loads,
-the unread input ``ahb_htrans[0]``, two placement buffers and three leaf buffers of the egress capture trees that
-lost all their registers to a nearer leaf in the clock tree stage, which the flow does not yet remove.
+Sign-off of run ``release-1.0`` passed every check except the two slew limits below, which stand as the project's
+open items. Crossings and slack passed when they were run again on the same database after a change to the sign-off
+configuration alone. The views were made from this database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Check
+     - Limit
+     - Run ``release-1.0``
+   * - Clock slew
+     - 60 ps
+     - 109.8 ps at TT at ``u_egress.capture[479]``, 11 of 11,848 clock pins over
+   * - Signal slew
+     - 320 ps
+     - 8 pins over at SS and TT (worst 322.0 ps) and 39 at FF (worst 336.5 ps), on long repeater nets
+
+The views have not been used at the chip level. No chip-level placement, routing, flat timing or IR analysis has
+read them, so the abstract's pin access and the timing models' accuracy against flat timing are unchecked. The kit
+has no antenna rules, so no antenna check was run and the abstract carries no antenna figures. The kit has no LVS
+deck either. Sign-off LVS traced the metal and vias of the GDS to the cells' pins without extracting devices, and
+took the macros as their LEF pins. Sign-off DRC ran on 107 of the die's 532 windows. The activity for power comes
+from a run without cell delays, so glitch power is left out.

@@ -99,6 +99,7 @@ each reset gate's check and the workload's rate check failing on patched RTL cop
 | `views` | hand-off views in `build/views/`: GDS, LEF, netlist, Liberty and SPEF per corner (one session each), SDC per mode, each read back by the tool that takes it |
 | `views-bad` | a truncated SPEF, a netlist with an unknown cell and an abstract with M9 blocked must each fail the read-back |
 | `clock-latency`, `schedule-table` | latency from each clock port to its registers per corner and mode, and the generated skew schedule table (`doc/clock_schedule.rst`, with `SCHEDULE_RUN`) |
+| `pin-table`, `pin-table-bad` | the generated pin table of the integration notes (`doc/pin_table.rst`, with `PIN_TABLE_RUN`), and its failure case |
 | `count-cells`, `count-cells-bad` | placed standard cells per RTL unit on the placed database, and the count's failure cases |
 | `bench-bad` | the testbench on RTL copies patched from `tests/cases/` (each reset gate removed, one carrier throttled), each of which must fail |
 | `signoff` | the flow to GDS, the whole `signoff` run and the project's own checks on the final database |
