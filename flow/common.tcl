@@ -17,8 +17,6 @@ proc read_checkpoint {stage} {
   read_libraries
   read_db $::env(FLOW_DIR)/$stage.odb
   read_sdc $::env(SDC_FUNC)
-  # A bound of the flow's repairs only: sign-off judges fanout by its own limits
-  set_max_fanout $::env(MAX_FANOUT) [current_design]
 
   # The flow leaves scan_en and scan_test_mode free, so that repair buffers their nets and sees the shift
   # paths too. Sign-off holds them per mode.

@@ -130,9 +130,11 @@ export GR_SLEW_MARGIN         := 20
 # Nets longer than this get repeaters at the tree and global-route repairs. At 50 um a trial buffered 2,400
 # nets at the tree stage and lost 137 ps of setup at global route.
 export MAX_WIRE_UM            := 100
-# A fanout bound for every design repair. In release-1.0 one repeater (a BUFx10) drove 104 loads of the egress
-# FIFO head pointer over 18 x 14 um, and its routed slew (0.337 ns at FF) came out over 26% above the
-# global-route estimate; that one net held all 39 pins over the slew limit at FF. 65 nets had more than 64 loads.
+# A fanout bound for the design repairs from global route on. In release-1.0 one repeater (a BUFx10) drove 104
+# loads of the egress FIFO head pointer over 18 x 14 um, and its routed slew (0.337 ns at FF) came out over 26%
+# above the global-route estimate; that one net held all 39 pins over the slew limit at FF. 65 nets had more
+# than 64 loads. Set from placement on, the bound moved enough cells that the register tree came out 30 ps
+# wider at global route (297 to 401 ps at SS against 302 to 377 ps).
 export MAX_FANOUT             := 64
 export ECO_HOLD_MARGIN_PS     := 5
 export ECO_SLEW_MARGIN        := 5

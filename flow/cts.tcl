@@ -277,10 +277,11 @@ puts "Clock gates moved to the top tree: $moved_gates, registers moved to the re
 # The builder splits a gated clock's registers by count, and the moves above take a register to the nearest leaf
 # with room, so a leaf can drive registers in two places. In release-1.0, the leaf of u_egress.g_capture[3] at
 # x = 163 um drove seven capture registers beside it and three at x = 119 um, and its wire gave 109.8 ps of clock
-# slew at TT against the limit of 60 ps. A leaf whose registers span more than the cluster diameter along
-# either axis is cut at the widest gap between neighbouring registers on that axis. The part away from the
-# buffer gets a copy of the buffer at its centre, on the same input net, and the buffer moves to the centre of
-# what it keeps. The tree balance below then measures the new leaves with the rest.
+# slew at TT against the limit of 60 ps. A leaf whose registers leave a gap wider than the cluster diameter
+# along either axis is cut at that gap. The part away from the buffer gets a copy of the buffer at its centre,
+# on the same input net, and the buffer moves to the centre of what it keeps. The tree balance below then
+# measures the new leaves with the rest. Cutting every leaf that merely spans more than the diameter split 24
+# leaves and widened the register arrivals by 4 ps in a trial on release-1.0's placement.
 proc leaf_registers {buffer} {
   set registers {}
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
@@ -303,7 +304,7 @@ proc centre {iterms} {
   return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
 }
 
-set split_span [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+set split_gap [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
 set split_leaves 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set split_now 0
@@ -316,10 +317,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set sorted [lsort -integer -index 0 [lmap iterm $registers {
         list [lindex [[$iterm getInst] getLocation] $axis] $iterm
       }]]
-      set span [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]
-      if {$span <= $split_span} continue
       for {set i 1} {$i < [llength $sorted]} {incr i} {
         set gap [expr {[lindex $sorted $i 0] - [lindex $sorted [expr {$i - 1}] 0]}]
+        if {$gap <= $split_gap} continue
         if {$widest eq "" || $gap > [lindex $widest 0]} { set widest [list $gap $axis $i $sorted] }
       }
     }

@@ -45,6 +45,9 @@ proc repair_hold {} {
 # The repairs aim above the limits by GR_SLEW_MARGIN percent of slew and capacitance and GR_SETUP_MARGIN_PS
 # of setup, what routing took away in run route-2.
 global_route -start_incremental
+# The fanout bound is the flow's own and starts here, after the tree, so that placement and the tree stand as
+# they were. Sign-off judges fanout by its own limits.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 # Long nets also get repeaters every MAX_WIRE_UM. Seven of the nine pins over the slew limit in route-3 sat
 # on two nets of 99 and 103 um with weak drivers (a BUFx2 and a BUFx5), whose routed slew came out up to 60%
 # above the global-route estimate.
