@@ -2,9 +2,9 @@ Hawaiite-BGD integration notes
 ==============================
 
 ``hawaiite_bgd`` is one flat ASAP7 block with 16 SRAM macros, closed at 1.0625 GHz on ``core_clk``. These notes give
-what the chip needs in order to place, power, clock and time it. Every figure comes from run ``release-1.0``, a clean
-build of commit ``c1bc1ca`` from an empty build folder, and its final database. That run is not signed off, because
-two slew limits are still missed (see the last section). The behaviour at the ports is given in the *Hawaiite-BGD
+what the chip needs in order to place, power, clock and time it. Every figure comes from run ``release-1.0b``, a clean
+build from an empty build folder whose last stages ran at commit ``2b336fa``, and its final database. That run is not
+signed off, because the clock slew limit is still missed at one clock leaf (see the last section). The behaviour at the ports is given in the *Hawaiite-BGD
 interface*.
 
 Views
@@ -41,7 +41,7 @@ cell and an abstract with M9 blocked are rejected.
      - ``write_sdc`` after the SPEF of both corners is read
      - OpenSTA on the netlist and SPEF, at each corner
 
-In run ``release-1.0`` every read-back passed. The netlist links 68,375 instances (16 of them macros) and 671 ports,
+In run ``release-1.0b`` every read-back passed. The netlist links 68,544 instances (16 of them macros) and 671 ports,
 and the abstract gives 671 signal pins on their edges and layers, 26 M9 shapes each for ``VDD`` and ``VSS``, and the
 keep-out blocked on 20 layers. The mode SDCs stand alone. Their port budgets are already resolved to reference pins
 at the extracted mean clock arrival, so they need none of the sign-off helpers that the source constraints read.
@@ -57,28 +57,28 @@ Read back on the netlist and SPEF, they give the following worst slacks (ps).
      - Hold
    * - SS
      - func
-     - +4.0
-     - +22.2
+     - +9.6
+     - +19.8
    * - SS
      - shift
-     - +4,474.9
-     - +6.4
+     - +4,474.8
+     - +5.4
    * - FF
      - func
-     - +163.4
-     - +0.3
+     - +181.9
+     - +0.6
    * - FF
      - shift
-     - +4,604.5
-     - +2.3
+     - +4,604.1
+     - +0.6
 
 The timing models are written from the functional constraints without the fabric's driving cells, so that the chip
 applies its own. ``bb_clk``, ``core_clk`` and ``hclk`` carry their insertion delay as a clock-tree-path arc. In run
-``release-1.0`` each model has 1,106 arcs on 666 of the 671 ports. The five ports without an arc are ``scan_clk``,
+``release-1.0b`` each model has 1,106 arcs on 666 of the 671 ports. The five ports without an arc are ``scan_clk``,
 ``scan_en`` and ``scan_test_mode``, which func holds, ``ahb_htrans[0]``, which the logic never reads, and
 ``eg_tkeep[0]``, which is tied high.
 
-The SPEF annotates every net that has a load. In run ``release-1.0`` each corner leaves 496 drivers without
+The SPEF annotates every net that has a load. In run ``release-1.0b`` each corner leaves 496 drivers without
 parasitics, and none of them drives anything, so there is no wire to extract. They are 495 dummy loads
 (``clkload*``) that the tree builder adds to balance its leaves, whose inputs load the tree and are annotated, and
 the unread input ``ahb_htrans[0]``.
@@ -88,7 +88,7 @@ Outline and keep-out
 
 The block is a rectangle of 280 x 187 um. Its northeast corner, 70 x 62.333 um from (210, 124.667) to the corner, is
 kept out for the loop filter of the fabric PLL. Nothing of the block is inside it, and nothing of the chip may cross
-it. In the final database of run ``release-1.0`` the floorplan check finds no cell, row, wire or strap in the
+it. In the final database of run ``release-1.0b`` the floorplan check finds no cell, row, wire or strap in the
 keep-out. The abstract blocks every routing and cut layer from V0 to Pad over the keep-out, and M1 to M8 over the
 whole outline, since the block routes its signals on M1 to M7 and its own grid on M8. Outside the keep-out M9 carries
 only the block's supply pins, so the chip's grid can land on them.
@@ -114,7 +114,7 @@ followpins, as derived in the *Hawaiite-BGD specification*, Power grid and IR dr
 
 The static IR analysis takes the specification's macro power at full rate, 3 mW for each 256x128 macro and 1.5 mW for
 each other macro. The logic's power comes from the activity of the testbench's workload run, which carries 99.4 Gb/s
-of carrier traffic at the three functional clock rates. In run ``release-1.0`` the power check gives 124.3 mW at TT on
+of carrier traffic at the three functional clock rates. In run ``release-1.0b`` the power check gives 124.3 mW at TT on
 that run, and the analysis, taken at 0.7 V from the block's own M9 pins, gives a drop of 2.12% (14.8 mV) on ``VDD``
 and 2.49% (17.5 mV) on ``VSS``, against the specification's 3%. The worst tile on both rails is at the supply pins of
 the register file ``g_context[1]``. The chip must budget the drop of its own grid down to these pins separately,
@@ -167,7 +167,7 @@ effects of each reset in the *Hawaiite-BGD interface*, Resets.
 
 The port flags (``bgd_port_flag``, a flop with asynchronous set and reset) hold the egress and AHB handshakes idle
 from the instant their reset port is low, at power-up too, before any clock has run. A flag's set and reset pins are
-timed by recovery checks, which run ``release-1.0`` meets with 837.1 ps to spare at SS. The timing tools do not time
+timed by recovery checks, which run ``release-1.0b`` meets with 836.6 ps to spare at SS. The timing tools do not time
 a path through a flop's asynchronous set to its output, so the fall of a reset port reaches ``eg_tvalid``,
 ``ahb_hreadyout`` and ``ahb_hresp`` as an untimed event, within the flop's set-to-output delay and one gate. The
 carrier ports have no flag and close on ``bb_clk`` edges, so at power-up ``carN_ready`` is defined from the third
@@ -185,8 +185,8 @@ The block assumes the following of its neighbours:
 Port timing
 -----------
 
-Budgets are counted from the mean clock arrival at the registers of the port's clock (ps). In run ``release-1.0``
-every port register lies within 10.4 ps (``bb_clk``), 2.6 ps (``hclk``) and 32.1 ps (``core_clk``) of that mean
+Budgets are counted from the mean clock arrival at the registers of the port's clock (ps). In run ``release-1.0b``
+every port register lies within 10.4 ps (``bb_clk``), 2.6 ps (``hclk``) and 32.2 ps (``core_clk``) of that mean
 at SS. The constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input, a ``BUFx4_ASAP7_75t_R`` driving every
 clock port and 5 fF on every output.
 
@@ -242,7 +242,7 @@ Scan mode has two settings. ``scan_test_mode`` high selects ``scan_clk`` at ever
 write, and ``scan_en`` high then shifts the eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by location after global placement, by clock tree, with the small ``hclk`` and ``bb_clk`` trees first. A
 DLLx1 lockup latch (``scan_lockup_*``) joins the segments of two trees, and a synchronizer is kept whole within one
-chain and never at its end. In run ``release-1.0`` the chains hold 11,843 of the 11,846 registers. The three flops
+chain and never at its end. In run ``release-1.0b`` the chains hold 11,843 of the 11,846 registers. The three flops
 of the port flags are the only registers off the chains, because they have an asynchronous set and reset.
 
 Every scan flop (SDFH) passes its bit on through its inverting output, so a chain of odd length delivers
@@ -299,7 +299,7 @@ stage writes.
      - 0
      - inverted
 
-The shift simulation passed all eight chains on the final netlist of run ``release-1.0``, with no mismatch and no
+The shift simulation passed all eight chains on the final netlist of run ``release-1.0b``, with no mismatch and no
 unknown bit in 3,026 shift cycles.
 
 Estimates
@@ -314,9 +314,9 @@ assumed rather than taken from the macros, so the power and the IR drop are esti
 Sign-off and what was not run
 -----------------------------
 
-Sign-off of run ``release-1.0`` passed every check except the two slew limits below, which stand as the project's
-open items. Crossings and slack passed when they were run again on the same database after a change to the sign-off
-configuration alone. The views were made from this database.
+Sign-off of run ``release-1.0b`` passed every check except the clock slew limit below, which stands as the project's
+open item. Electrical passed when it was run again on the same database once its stale open item was taken out of
+the sign-off configuration. The views were made from this database.
 
 .. list-table::
    :header-rows: 1
@@ -324,13 +324,11 @@ configuration alone. The views were made from this database.
 
    * - Check
      - Limit
-     - Run ``release-1.0``
+     - Run ``release-1.0b``
    * - Clock slew
      - 60 ps
-     - 109.8 ps at TT at ``u_egress.capture[479]``, 11 of 11,848 clock pins over
-   * - Signal slew
-     - 320 ps
-     - 8 pins over at SS and TT (worst 322.0 ps) and 39 at FF (worst 336.5 ps), on long repeater nets
+     - 103.2 ps at TT at ``u_egress.capture[479]``, 8 of 11,848 clock pins over, all on one leaf of
+       ``u_egress.g_capture[3]``
 
 The views have not been used at the chip level. No chip-level placement, routing, flat timing or IR analysis has
 read them, so the abstract's pin access and the timing models' accuracy against flat timing are unchecked. The kit

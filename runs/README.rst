@@ -129,6 +129,17 @@ stage reached. Area is standard-cell area without taps and fill.
      - 0 (router); 0 (sign-off deck)
      - 68,359 (placed, with taps and fill counted by sign-off)
      - 10,094
+   * - ``release-1.0b``
+     - commit dfe670a, clean build, last stages at 2b336fa (fanout bound at global route)
+     - sign-off
+     - +9.6
+     - 0
+     - +0.6
+     - not recorded
+     - 0 (router); 0 (sign-off deck)
+     - 68,528 (placed, with taps and fill counted by sign-off)
+     - 10,130
+
 Records: ``placement.rst`` (the placement runs, the cell count and the outline), ``mutants-baseline.rst`` (the
 netlist simulation fault found by the mutants check), ``cts-trial.rst`` (the first clock tree trials),
 ``cts-schedule.rst`` (the clock tree with the memory schedule, leaf clusters and channel blockages),
@@ -136,4 +147,4 @@ netlist simulation fault found by the mutants check), ``cts-trial.rst`` (the fir
 shift clock balance and the ECO stage), ``route-3.rst`` (baseband balance in shift, global-route margins and the
 threshold-voltage ECO) and ``route-4.rst`` (outline of 280 x 187 um, stitches beside the macros, shift hold repair,
 and the trials stopped on the way) and ``release-1.0.rst`` (port flags, tree balance on measured arrivals, LVT
-scan clock chains).
+scan clock chains) and ``release-1.0b.rst`` (the release run, the fanout bound and the clock leaf trials).

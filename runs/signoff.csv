@@ -27,16 +27,16 @@ hawaiite_bgd,bench_workload_released,1520
 hawaiite_bgd,bench_workload_start_ns,1533
 hawaiite_bgd,bench_workload_taken_gbps_x100,9938
 hawaiite_bgd,bench_workload_waiting_beats,5
-hawaiite_bgd,cell_area_um2,10094.4
+hawaiite_bgd,cell_area_um2,10129.7
 hawaiite_bgd,core_area_um2,51309.6
 hawaiite_bgd,die_area_um2,52360
 hawaiite_bgd,excepted_endpoints,1074
 hawaiite_bgd,exceptions,13
-hawaiite_bgd,hold_slack_ns,0.000304
+hawaiite_bgd,hold_slack_ns,0.00063
 hawaiite_bgd,max_delays_ns,0.941
 hawaiite_bgd,period_ns,0.941176
-hawaiite_bgd,power_mw,124.284
-hawaiite_bgd,setup_slack_ns,0.004031
+hawaiite_bgd,power_mw,124.34
+hawaiite_bgd,setup_slack_ns,0.009569
 hawaiite_bgd,synth_cells,61090
 hawaiite_bgd,timed_endpoints,51412
-hawaiite_bgd,wire_length_um,621269
+hawaiite_bgd,wire_length_um,622739

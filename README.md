@@ -8,21 +8,21 @@ ASAP7 block (`hawaiite_bgd`) with 16 SRAM macros.
 
 ![Routed design](runs/route.png)
 
-The picture shows the final database of run `release-1.0`, with power nets hidden: the eight fragment banks along the
+The picture shows the final database of run `release-1.0b`, with power nets hidden: the eight fragment banks along the
 south edge as four facing pairs, the static-chain pair and the descriptor and context macros in the northwest, and
 the northeast keep-out. The buses cross the bank row on M6 (light blue). The placed design is in `runs/place.png`.
 
-**Status.** The design is not signed off. Run `release-1.0` (`runs/release-1.0.rst`), a clean build of commit
-c1bc1ca, passes every sign-off check but two: clock slew at 11 clock pins (109.8 ps at TT against 60 ps) and signal
-slew at 8 pins at SS and 39 at FF (worst 0.3365 ns against 0.32 ns), both in `signoff/pending`. Setup and hold pass
-in both modes at every corner (+4.0 ps setup at SS, +0.3 ps hold at FF), and the project's clock check passes at SS
-and FF (latest sink 342.1 ps, skew 76.2 ps, every scheduled pin within 15 ps). Each row of the table below names its run;
-rows not yet measured again keep their `route-4` figures. The hand-off views of
-`release-1.0` were not delivered.
+**Status.** The design is not signed off. Run `release-1.0b` (`runs/release-1.0b.rst`), a clean build whose last
+stages ran at commit 2b336fa, passes every sign-off check but one: clock slew at 8 clock pins of one leaf of the
+egress capture tree (103.2 ps at TT against 60 ps), which stays open in `signoff/pending` with its three attempts.
+Setup and hold pass in both modes at every corner (+9.6 ps setup at SS, +0.6 ps hold at FF), signal slew and
+capacitance pass, and the project's own checks pass: the clock check at SS and FF (latest sink 342.6 ps, skew 76.3 ps,
+every scheduled pin within 15 ps), cells, scan shift, the four-state reset check and the formal proof. Four mutants survive the bench
+(both mutant limits are met); they are listed in `signoff/pending`. Every figure in the table below names its run.
 
 The planned size was first estimated at 49,000 placed standard cells. No allowed ingress FIFO depth reaches it
 (59,359 cells at depth 6, 63,825 at depth 8), so the specification corrects it to about 61,000; run `route-4` placed
-60,780.
+60,780, and sign-off counts 68,528 placed cells in `release-1.0b` with taps and fill.
 
 ## Targets and results
 
@@ -31,28 +31,43 @@ The planned size was first estimated at 49,000 placed standard cells. No allowed
 | Egress beats while a backlog drains | at least 1000 per mille | 1000 per mille | bench `drain` |
 | Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.27 Gb/s taken of 99.33 Gb/s offered over the same window, 5 beats waiting | bench `workload` |
 | Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,780 | `route-4` placement (`make count-cells`) |
-| Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `route-4` |
+| Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `release-1.0b` `signoff` size |
 | Utilization outside the keep-out | 53% at the start | 52.9% at the floorplan, 53.1% placed, 55.8% routed | `route-4` (`check_floorplan.tcl`, `check_cells.tcl`) |
 | Setup at SS and hold at FF after global route and repair | met | +30.3 ps, +7.0 ps (global-route parasitics) | `route-4` global route |
-| Setup and hold in both modes, SS and FF, routed and extracted | met | +4.0 ps setup at SS, +0.3 ps hold at FF, shift hold +11.5 ps at SS (closed) | `release-1.0` `signoff` slack |
-| core_clk insertion delay at every sink | at most 350 ps | 342.1 ps at SS, 242.7 ps at FF (closed) | `release-1.0` final (`check_clock.tcl`) |
-| Skew among unscheduled sinks | at most 80 ps | 76.2 ps at SS, 59.5 ps at FF (closed) | `release-1.0` final |
-| Scheduled offsets within 100 ps of nominal | met | largest 60.0 ps at SS | `release-1.0` final |
-| Latencies within 15 ps of the schedule, at SS and at FF | routed | 20 of 20 at SS (worst +13.6 ps), 20 of 20 at FF (worst +14.4 ps) (closed) | `release-1.0` final |
-| Hold buffers | under 10% of cell area after routing | 4.99% | `release-1.0` final (`check_cells.tcl`) |
-| SLVT share of cells | at most 32% | 3.06% | `release-1.0` final |
-| Static IR drop per rail | at most 3% | 2.12% VDD (14.8 mV), 2.49% VSS (17.5 mV), worst at the pins of register file g_context[1]; 124.3 mW at TT on the workload | `route-4` `signoff` ir |
-| DRC | no marker beyond a stock block's | 0 in 107 of 532 windows | `route-4` `signoff` drc |
-| Clock slew | at most 60 ps | 109.8 ps at TT, 11 pins (open) | `release-1.0` `signoff` clocks |
-| Signal slew | at most 320 ps | 8 pins over at SS, 39 at FF, worst 336.5 ps (open) | `release-1.0` `signoff` electrical |
-| Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist | `release-1.0` final (`scan_shift_sim.sh`) |
-| RTL coverage (lines, branches) | 90% | 98.4%, 97.5% | `signoff` coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the survivor (`bgd_egress.sv:78`) is proved equivalent by `make formal` | `signoff` mutants |
+| Setup and hold in both modes, SS and FF, routed and extracted | met | +9.6 ps setup at SS, +0.6 ps hold at FF, shift hold +11.2 ps at SS (closed) | `release-1.0b` `signoff` slack |
+| core_clk insertion delay at every sink | at most 350 ps | 342.6 ps at SS, 243.0 ps at FF (closed) | `release-1.0b` final (`check_clock.tcl`) |
+| Skew among unscheduled sinks | at most 80 ps | 76.3 ps at SS, 59.6 ps at FF (closed) | `release-1.0b` final |
+| Scheduled offsets within 100 ps of nominal | met | largest 60.1 ps at SS | `release-1.0b` final |
+| Latencies within 15 ps of the schedule, at SS and at FF | routed | 20 of 20 at SS (worst +12.3 ps), 20 of 20 at FF (worst +13.9 ps) (closed) | `release-1.0b` final |
+| Hold buffers | under 10% of cell area after routing | 4.98% | `release-1.0b` final (`check_cells.tcl`) |
+| SLVT share of cells | at most 32% | 3.32% | `release-1.0b` final |
+| Static IR drop per rail | at most 3% | 2.12% VDD (14.8 mV), 2.49% VSS (17.5 mV), worst at the pins of register file g_context[1]; 124.3 mW at TT on the workload | `release-1.0b` `signoff` ir |
+| DRC | no marker beyond a stock block's | 0 in 107 of 532 windows; router 0 | `release-1.0b` `signoff` drc |
+| Clock slew | at most 60 ps | 103.2 ps at TT, 8 pins on one leaf (open) | `release-1.0b` `signoff` clocks |
+| Signal slew | at most 320 ps | 0 pins over, worst 316.4 ps at SS (closed) | `release-1.0b` `signoff` electrical |
+| Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist | `release-1.0b` final (`scan_shift_sim.sh`) |
+| RTL coverage (lines, branches) | 90% | 98.1%, 97.3%; uncovered lines include four of the AHB subordinate (`bgd_ahb_slave.sv` 105 to 107, 115) | `release-1.0b` `signoff` coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 in control logic; four survivors listed in `signoff/pending`, of which `bgd_egress.sv:78` is proved equivalent by `make formal` and three have no better test yet | `release-1.0b` `signoff` mutants |
 
-Run `route-4` used the RTL of commit d67ba71 and the flow of commit d822834 up to detailed routing. Its ECO, final
-stage and sign-off read the constraints of commit b181c03, which replaced bounds that CI's early run rejected; the
-stages before read the earlier bounds on the reset gates only. The bench figures come from `make test` and sign-off
-at the commit that carries this table. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
+The placement, size and global-route rows come from run `route-4`, which used the RTL of commit d67ba71; the bench figures come from `make test` and sign-off at the commit that carries this table. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
+
+## Release 1.0
+
+Release 1.0 is the block as built by run `release-1.0b` (`runs/release-1.0b.rst`) from commit 2b336fa. It is not
+signed off: the clock slew limit is missed at 8 pins of one clock leaf (103.2 ps at TT against 60 ps), listed in `signoff/pending` with the four surviving mutants. The release delivers:
+
+| Item | Where | Made by |
+|---|---|---|
+| Routed database, DEF and GDS | `build/flow/final.odb`, `final.def`, `final.gds` | `make final` |
+| Abstract (LEF) and netlist | `build/views/hawaiite_bgd.lef`, `hawaiite_bgd.v` | `make views` |
+| Timing models at SS and FF | `build/views/hawaiite_bgd_slow.lib`, `_fast.lib` | `make views`, one session a corner |
+| Parasitics at SS and FF | `build/views/hawaiite_bgd_slow.spef`, `_fast.spef` | `make views`, one session a corner |
+| Constraints for `func` and `shift` | `build/views/hawaiite_bgd_func.sdc`, `_shift.sdc` | `make views` |
+| Skew schedule with measured latencies | `doc/clock_schedule.rst` | `make signoff SCHEDULE_RUN=release-1.0b` |
+| Integration notes and pin table | `doc/integration.rst`, `doc/pin_table.rst` | written; `make pin-table PIN_TABLE_RUN=release-1.0b` |
+
+`make signoff` builds everything from an empty `build/` and runs sign-off and the project's own checks, and `make
+views` then writes the views and reads each one back. The build folder is not committed.
 
 ## Tools
 
