@@ -2,10 +2,10 @@ Hawaiite-BGD integration notes
 ==============================
 
 ``hawaiite_bgd`` is one flat ASAP7 block with 16 SRAM macros, closed at 1.0625 GHz on ``core_clk``. These notes give
-what the chip needs in order to place, power, clock and time it. Every figure comes from run ``release-1.0b``, a clean
-build from an empty build folder whose last stages ran at commit ``2b336fa``, and its final database. That run is not
-signed off, because the clock slew limit is still missed at one clock leaf (see the last section). The behaviour at the ports is given in the *Hawaiite-BGD
-interface*.
+what the chip needs in order to place, power, clock and time it. Every figure comes from run ``release-1.0b``, a
+clean build from an empty build folder whose last stages ran at commit ``2b336fa``, and its final database. That run
+is not signed off, because the clock slew limit is still missed at one clock leaf (see the last section). The
+behaviour at the ports is given in the *Hawaiite-BGD interface*.
 
 Views
 -----

@@ -74,7 +74,7 @@ it in the per-pin clock arrival measurement of the scan clock trim.
 Trials stopped on the way
 -------------------------
 
-Both trials targeted the clock slew miss of release-1.0 (109.8 ps at TT on the leaf of ``u_egress.g_capture[3]``
+The three trials targeted the clock slew miss of release-1.0 (109.8 ps at TT on the leaf of ``u_egress.g_capture[3]``
 that drives seven capture registers at x = 163 um and three at x = 119 um, over 141 um of routed wire on M3 to
 M6). The register arrivals below are the global-route figures of the flow's own report, at SS.
 
@@ -106,7 +106,7 @@ M6). The register arrivals below are the global-route figures of the flow's own 
        every tree past the 350 ps insertion limit
 
 The pre-route geometry does not single out the one failing leaf either: 14 leaves have registers more than 40 um
-from their buffer, and only one broke the limit once routed. The split was taken out (commit 2b336fa), so the
+from their buffer and a gap over 30 um between them, and only one broke the limit once routed. The split was taken out (commit 2b336fa), so the
 clock tree of this run is release-1.0's, byte for byte at the tree stage.
 
 Still open: the clock slew at the one leaf of ``u_egress.g_capture[3]``, which the three attempts above and route-4's
