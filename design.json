@@ -44,6 +44,7 @@
       "+test=drain",
       "+test=reorder",
       "+test=loss",
+      "+test=restart_open",
       "+test=overrun",
       "+test=errors",
       "+test=stalls",

@@ -186,6 +186,7 @@ package bgd_ref_model_pkg;
     bit [15:0] quiet_expected;
     int furthest;
     int unsigned releases_since;
+    bit restart_racing;
 
     function new();
       foreach (flows[f])
@@ -245,6 +246,7 @@ package bgd_ref_model_pkg;
       quiet_expected = 0;
       furthest = -1;
       releases_since = 0;
+      restart_racing = 0;
     endfunction
 
     // Packets still in the egress pipe when core_rst_n falls may or may not leave, and the
@@ -416,20 +418,25 @@ package bgd_ref_model_pkg;
           framer.outcome = LINE_LATE;
           return 0;
         end
-        if (late_limit == 0 || late_run < late_limit || held.size() != 0 || reserved.size() != 0 ||
-            queue.size() != 0) begin
+        if (late_limit == 0 || late_run < late_limit || held.size() != 0 || queue.size() != 0) begin
           late_run++;
           framer.outcome = LINE_LATE;
           return 0;
         end
-        // late restart: this fragment becomes the new expected
+        // late restart: every open fragment is passed, and this fragment becomes the new expected
         if (raced != 0)
           error($sformatf("late restart at seq %0d while an outcome is still open", framer.seq));
         notes.push_back($sformatf("late restart from %0d to %0d", expected, framer.seq));
+        foreach (framers[c])
+          if (framers[c].state == FRAME_OPEN && framers[c].outcome == LINE_ACCEPT) begin
+            free_slot(c);
+            framers[c].outcome = LINE_LATE;
+          end
         expected = framer.seq;
         quiet_expected = framer.seq;
         furthest = -1;
         releases_since = 0;
+        restart_racing = framer.race == RACE_LOST_LATE;
         restarts++;
       end
       if (!is_behind(framer.seq, expected) && serial_distance(expected, framer.seq) >= WINDOW)
@@ -700,8 +707,15 @@ package bgd_ref_model_pkg;
       return skips + (overrun_events != 0 ? 2 : 0);
     endfunction
 
+    // When the restart itself raced, the block restarted at the first fragment that it released
     function void note_release(bit [15:0] seq);
       int position;
+      if (restart_racing) begin
+        quiet_expected = seq;
+        furthest = -1;
+        releases_since = 0;
+        restart_racing = 0;
+      end
       position = serial_distance(quiet_expected, seq);
       releases_since++;
       if (position > furthest)
@@ -977,6 +991,7 @@ package bgd_ref_model_pkg;
           quiet_expected = data[15:0];
           furthest = -1;
           releases_since = 0;
+          restart_racing = 0;
         end
       end else if (address == ADDR_TIMEOUT) begin
         timeout = data[15:0];
@@ -1164,6 +1179,7 @@ package bgd_ref_model_pkg;
       expected = base_value[15:0];
       furthest = -1;
       releases_since = 0;
+      restart_racing = 0;
     endfunction
 
   endclass

@@ -17,6 +17,7 @@ const
   OVERRUN_LIMIT: true;
   PASSED_FLAG: true;
   DESCRIPTOR_ARBITER: true;
+  RESTART_PASSES_OPEN: true;
 
 type
   carrier_t: scalarset(CARRIERS);
@@ -386,16 +387,22 @@ begin
   advance(target);
 end;
 
--- After a long fade every arrival looks late. With nothing held, in flight
--- or open, a late fragment may restart the pointer at its own number. The
--- other carrier is idle here, since a fragment that waits across the restart
+-- After a long fade every arrival looks late. With nothing held, in flight,
+-- in a descriptor register or on its way to the bitmap, a late fragment may
+-- restart the pointer at its own number, and every open fragment is passed.
+-- No other carrier waits here, since a fragment that waits across the restart
 -- only meets the rules that any new arrival meets.
 ruleset c: carrier_t; s: seq_t do
   rule "late restart"
-    packer[c].phase = idle & behind(s, expected) & occupancy() = 0 & flight_count = 0 & !desc_busy & !any_open()
-    & forall d: carrier_t do d = c | packer[d].phase = idle endforall
+    packer[c].phase = idle & behind(s, expected) & occupancy() = 0 & flight_count = 0 & !desc_busy
+    & forall d: carrier_t do packer[d].hold = empty & (d = c | packer[d].phase != waiting) endforall
   ==>
   begin
+    for d: carrier_t do
+      if RESTART_PASSES_OPEN & packer[d].phase = writing then
+        packer[d].passed := true;
+      end;
+    end;
     expected := s;
     packer[c].phase := waiting;
     packer[c].seq := s;

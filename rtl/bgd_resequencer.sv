@@ -299,9 +299,11 @@ module bgd_resequencer (
 
   // Passed marks. A carrier may hold an accepted fragment open indefinitely, so once the pointer has moved 32768
   // numbers the serial test at the grant would take it for a new one. We mark the open fragment when a skip passes
-  // it, one cycle late to stay off the pointer loop, and carry the mark into the descriptor register.
+  // it, one cycle late to stay off the pointer loop, and carry the mark into the descriptor register. A late
+  // restart passes every fragment that was open in its cycle the same way, one cycle later.
   logic       skip_q;
   logic [3:0] open_at_pointer;
+  logic [3:0] open_hold_q;
   logic [3:0] desc_hold_q;
   logic [3:0] passed_now;
   logic [3:0] desc_new;
@@ -310,9 +312,11 @@ module bgd_resequencer (
     if (rst) begin
       skip_q          <= 1'b0;
       open_at_pointer <= 4'b0000;
+      open_hold_q     <= 4'b0000;
       desc_hold_q     <= 4'b0000;
     end else begin
       skip_q      <= skip;
+      open_hold_q <= open_hold;
       desc_hold_q <= desc_hold;
       for (int writer = 0; writer < 4; writer++)
         open_at_pointer[writer] <= open_hold[writer] && (frag_seq[writer] == expected);
@@ -321,7 +325,7 @@ module bgd_resequencer (
 
   // A rise of desc_hold is the completion of the open fragment, because the packer takes an eof only while its
   // descriptor register is empty
-  assign passed_now = {4{skip_q}} & open_at_pointer;
+  assign passed_now = ({4{skip_q}} & open_at_pointer) | ({4{restart_q}} & open_hold_q);
   assign desc_new   = desc_hold & ~desc_hold_q;
 
   // A passed open fragment is discarded by its packer, which frees the slot a cycle later. A fragment that
@@ -352,6 +356,7 @@ module bgd_resequencer (
   logic             target_valid;
   logic [15:0]      target_seq;
   logic [15:0]      jump_distance;
+  logic             nothing_stored;
   logic             nothing_held;
 
   always_ff @(posedge clk) begin
@@ -390,8 +395,8 @@ module bgd_resequencer (
       target_seq <= pair_seq[1];
   end
 
-  assign nothing_held = (held == 10'd0) && flight_empty && !(|open_hold) && !(|desc_hold) &&
-                        !(|set_valid[0]);
+  assign nothing_stored = (held == 10'd0) && flight_empty && !(|desc_hold) && !(|set_valid[0]);
+  assign nothing_held   = nothing_stored && !(|open_hold);
   assign jump_distance = target_seq - expected;
   assign jump = cfg_enable && target_valid && any_waiting && nothing_held && (expired || overrun_run) &&
                 !restart_q && !jump_distance[15] && (|jump_distance[14:9]);
@@ -593,10 +598,11 @@ module bgd_resequencer (
   assign waiting         = {4{cfg_enable}} & check_req & ~behind & ahead;
 
   // Late restart. After a fade longer than half the sequence space, every new fragment looks far behind. Once
-  // cfg_late_limit such fragments in a row were dropped with nothing accepted, the next one found with the buffer
-  // empty sets expected and is then accepted. Far-behind answers are held back while that can happen, so the
-  // restart does not sit behind the acceptance check, and the load waits a cycle to stay out of the pointer
-  // loop. A limit of 0 turns the restart off.
+  // cfg_late_limit such fragments in a row were dropped with nothing accepted, the next one found with nothing
+  // held, in flight, in a descriptor register or on its way to the bitmap sets expected and is then accepted. An
+  // open fragment does not stop it, because a carrier may stop in mid-fragment for good: the restart passes it.
+  // Far-behind answers are held back while a restart can happen, so the restart does not sit behind the acceptance
+  // check, and the load waits a cycle to stay out of the pointer loop. A limit of 0 turns the restart off.
 
   always_comb begin
     for (int writer = 0; writer < 4; writer++) begin
@@ -609,7 +615,7 @@ module bgd_resequencer (
 
   assign late_sum   = 9'(late_run) + 9'(count4(far_behind & check_late));
   assign late_armed = (cfg_late_limit != 8'd0) && (late_run >= cfg_late_limit);
-  assign late_quiet = late_armed && nothing_held;
+  assign late_quiet = late_armed && nothing_stored;
   assign restart    = late_quiet && (|far_behind) && !(|check_accept) && !restart_q;
 
   always_ff @(posedge clk) begin

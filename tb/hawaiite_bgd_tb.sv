@@ -1716,6 +1716,77 @@ module hawaiite_bgd_tb;
     quiesce("after long fade");
   endtask
 
+  // A carrier that stops in mid-fragment must not keep the late restart from picking the traffic up
+  task automatic test_restart_open();
+    bgd_frame stalled;
+    bgd_frame frames[$];
+    bit [15:0] base;
+    bit [31:0] late_before;
+    bit [31:0] late_after;
+    bit [31:0] released_before;
+    bit [31:0] released_after;
+    real deadline;
+    int delivered_count;
+    int late_count;
+    int late_most;
+
+    use_flows(4);
+    base = 16'(rng.next());
+    bring_up(base, 16'd1024);
+
+    // carrier 3 opens fragment base with three of its eight beats and falls silent
+    stalled = new_frame(base, active_flows[3], 64);
+    stalled.gaps[3] = 6000;
+    send(stalled, 3);
+    while (beat_index[3] < 3)
+      @(posedge bb_clk);
+    host_value(ADDR_LATE, late_before);
+    host_value(ADDR_RELEASED, released_before);
+    #2000.0;
+
+    // 60 fragments far behind, in turn over the other three carriers
+    for (int i = 0; i < 60; i++) begin
+      bgd_frame frame;
+      frame = new_frame(base + 16'd40000 + 16'(i), active_flows[i % 4], 40);
+      frame.carrier = i % 3;
+      frames.push_back(frame);
+    end
+
+    // First lines found in the cycle that reaches the late limit are dropped too, so the model leaves the three
+    // after the limit open either way
+    for (int i = model.late_limit; i < model.late_limit + 3; i++)
+      frames[i].race = RACE_LOST_LATE;
+    offer(frames);
+    deadline = $realtime + 6000.0;
+    while ((source[0].size() != 0 || source[1].size() != 0 || source[2].size() != 0) && $realtime < deadline)
+      @(posedge bb_clk);
+    wait_cycles(600);
+    if (beat_index[3] != 3)
+      fail("restart behind an open fragment: carrier 3 resumed before the check");
+
+    host_value(ADDR_LATE, late_after);
+    host_value(ADDR_RELEASED, released_after);
+    late_count = late_after - late_before;
+    late_most = model.late_limit + 3;
+    delivered_count = 0;
+    foreach (frames[i])
+      if (delivered.exists(frames[i].id))
+        delivered_count++;
+    $display("FIGURE restart_open_late %0d", late_count);
+    $display("FIGURE restart_open_delivered %0d", delivered_count);
+    if (late_count > late_most)
+      fail($sformatf("restart behind an open fragment: %0d of 60 far-behind fragments dropped late, at most %0d allowed",
+                     late_count, late_most));
+    if (delivered_count != 60 - late_count || released_after - released_before != delivered_count)
+      fail($sformatf("restart behind an open fragment: %0d delivered and %0d released of 60 with %0d late",
+                     delivered_count, released_after - released_before, late_count));
+
+    // the rest of the stalled fragment arrives after the restart and is dropped as late
+    quiesce("restart behind an open fragment");
+    if (delivered.exists(stalled.id))
+      fail("restart behind an open fragment: the stalled fragment was delivered");
+  endtask
+
   task automatic test_overrun();
     bgd_frame frames[$];
     bgd_frame waiter;
@@ -2781,6 +2852,7 @@ module hawaiite_bgd_tb;
       "drain": test_drain();
       "reorder": test_reorder();
       "loss": test_loss();
+      "restart_open": test_restart_open();
       "overrun": test_overrun();
       "errors": test_errors();
       "stalls": test_stalls();

@@ -88,8 +88,9 @@ its constraint and floorplan checks, `signoff run --early` on the placed databas
 
 Sign-off's bench runs start from all zeros, except `resets`, `reset_sweep` and `random`, which start from a random
 state (`+verilator+rand+reset+2`, seeds 5, 6 and 7) with every reset at its minimum length. `make bench-bad` shows
-each reset gate's check, the workload's rate check, the register wait, the timeout and spacing of a skipped gap and
-the ERROR ending of a register write cut by a core reset failing on patched RTL copies (tests/cases/), outside CI.
+each reset gate's check, the workload's rate check, the register wait, the timeout and spacing of a skipped gap, the
+ERROR ending of a register write cut by a core reset and the late restart behind a fragment left open
+(`restart_open`) failing on patched RTL copies (tests/cases/), outside CI.
 
 ## Layout of the repository
 
@@ -119,7 +120,7 @@ the ERROR ending of a register write cut by a core reset failing on patched RTL 
 | `clock-latency`, `schedule-table` | latency from each clock port to its registers per corner and mode, and the generated skew schedule table (`doc/clock_schedule.rst`, with `SCHEDULE_RUN`) |
 | `pin-table`, `pin-table-bad` | the generated pin table of the integration notes (`doc/pin_table.rst`, with `PIN_TABLE_RUN`), and its failure case |
 | `count-cells`, `count-cells-bad` | placed standard cells per RTL unit on the placed database, and the count's failure cases |
-| `bench-bad` | the testbench on RTL copies patched from `tests/cases/` (each reset gate removed, one carrier throttled), each of which must fail |
+| `bench-bad` | the testbench on RTL copies patched from `tests/cases/` (each reset gate removed, one carrier throttled, the late restart waiting for open fragments, and others), each of which must fail |
 | `signoff` | the flow to GDS, the whole `signoff` run and the project's own checks on the final database |
 | `test` | the CI checks |
 | `check-floorplan`, `check-floorplan-bad` | floorplan and scan targets, and the check's own failure case |
