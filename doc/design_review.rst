@@ -40,7 +40,7 @@ run that shows the fix. Flow runs are recorded under ``runs/``.
      - Counted in packet bytes, 33-byte packets at 100 Gb/s need 1.07 egress beats per cycle, and the window fills
        and drops.
      - serious
-     - The 100 Gb/s is counted in carrier beats (0.94 beats per cycle at 33 bytes). A fragment ahead of the window
+     - The 100 Gb/s is counted in carrier beats (0.88 beats per cycle at 33 bytes). A fragment ahead of the window
        waits at its packer and back-pressures its carrier.
      - ``workload`` (33-byte tail at 100 Gb/s, no drops)
    * - L1
@@ -203,9 +203,18 @@ the design as built, and the specification now states the rule for each.
        every fragment is dropped as late until the numbers wrap, another 136 us.
      - serious
      - After ``TIMEOUT[23:16]`` far-behind late drops in a row with none accepted, the next far-behind fragment
-       found with the buffer empty sets ``expected``.
+       found with nothing held, in flight, in a descriptor register or on its way to the bitmap sets ``expected``.
      - ``loss`` (40 fragments 26,476 behind, the first 16 late and the rest delivered, and the same with the limit
        at 0), ``host`` (reset value and read-back)
+   * - S5a
+     - Carrier 3 stops three beats into fragment ``E`` and never sends the rest, and the other carriers come back
+       25,536 behind. The restart waited until no fragment was open, and nothing ends carrier 3's fragment, so all
+       60 were dropped as late and so would be every later one until carrier 3 sends a start beat.
+     - serious
+     - An open fragment does not hold the restart back. Every fragment open in the restart cycle is marked passed
+       in the next one, as a skip marks it, so its packer discards the rest and counts it as late.
+     - ``restart_open`` (at most the limit plus three late, the rest delivered in order); ``make bench-bad`` case
+       ``restart_waits_open``; the slot model's broken run without the mark
 
 A review of the landed design against the requirements found six more cases. The first changes the architecture at
 the ports, and its change was reviewed again on its own (R1a and later rows).

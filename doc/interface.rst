@@ -133,15 +133,18 @@ Fragments that are not accepted are dropped and counted, each under one cause, i
      - Case
    * - malformed
      - ``L`` outside 32 to 64, a ninth beat, or a beat without ``sof`` outside a fragment (each such beat is one
-       malformed drop)
+       malformed drop). A fragment with a ninth beat is one malformed drop, and its later beats up to and including
+       ``eof`` are discarded without a count, unless a ``sof`` beat comes first and starts a new fragment.
    * - aborted
      - A ``sof`` beat inside an open fragment aborts the open one, and the ``sof`` beat starts a new fragment. A
        carrier reset with a fragment open aborts it too.
    * - late
      - ``seq`` is behind ``expected`` at the fragment's first line, or the release pointer passes ``seq`` while the
-       fragment is still open or waits for its descriptor write (however far the pointer has moved since)
+       fragment is still open or waits for its descriptor write (however far the pointer has moved since), or a
+       late restart finds the fragment open
    * - duplicate
-     - The presence bit of slot ``seq[8:0]`` is set, or another carrier holds that slot, at the fragment's first line
+     - The presence bit of slot ``seq[8:0]`` is set, or another carrier's open fragment or any carrier's descriptor
+       register holds that slot, at the fragment's first line
 
 A drop is counted when the fragment's last beat reaches the core, also for a fragment refused at its first line.
 
@@ -232,9 +235,9 @@ and received byte ``lsb``, the decoded value is the unique ``v`` with ``v[7:0] =
     v    = {base[15:8] + 1, lsb}        otherwise
 
 The SN uses ``p = 64`` and the IP-ID ``p = 0``. After each delivered packet the flow's context holds the decoded SN
-and IP-ID as its new references. ``eg_tuser[15:0]`` carries the decoded SN. The SN is the flow's own packet number,
-incremented by the transmitter once for each packet of that flow, and is unrelated to the group sequence number
-``carN_seq``.
+and IP-ID as its new references, and word 1 is unchanged. ``eg_tuser[15:0]`` carries the decoded SN. The SN is the
+flow's own packet number, incremented by the transmitter once for each packet of that flow, and is unrelated to the
+group sequence number ``carN_seq``.
 
 Context
 ~~~~~~~
@@ -300,9 +303,13 @@ discarded, its slot is free for the next fragment of that slot, and the drop is 
 
 After a long fade the arriving numbers can all be behind ``expected``. A first line at least 512 behind ``expected``
 is far behind. When the late limit is not 0 and at least that many far-behind fragments in a row have been dropped
-as late with no fragment accepted, the next far-behind fragment that arrives while nothing is held, in flight or
-open restarts the resequencer: ``expected`` and ``oldest`` take its ``seq``, and it is accepted. A restart adds
-nothing to ``CNT_LOST``. Late fragments less than 512 behind neither count toward the limit nor clear the count.
+as late with no fragment accepted, the next far-behind first line restarts the resequencer, provided that in its
+cycle nothing is held or in flight, no carrier has a descriptor write or presence bit on the way, and no first line
+is accepted. ``expected`` and ``oldest`` take its ``seq``, and it is accepted. Every fragment that is open at the
+restart is dropped as late in the same way as an open fragment whose number is skipped. Far-behind first lines found
+in the cycle in which the count reaches the limit are dropped as well, so up to three more than the limit can be
+lost. A restart adds nothing to ``CNT_LOST``. Late fragments less than 512 behind neither count toward the limit nor
+clear the count.
 
 Neither skip is taken while a carrier holds the complete fragment for ``expected`` and its descriptor write or
 presence bit is still on the way. ``expected`` is never 512 or more ahead of ``oldest``.
@@ -340,7 +347,8 @@ Register map
    * - ``0x0000``
      - ``CTRL``
      - RW
-     - ``[0]`` enable. Reset 0.
+     - ``[0]`` enable. Reset 0. While enable is 0, nothing is released, ``expected`` moves only by a ``BASE`` write,
+       and first lines wait at the packer.
    * - ``0x0004``
      - ``BASE``
      - RW
@@ -353,7 +361,8 @@ Register map
    * - ``0x000C``
      - ``STATUS``
      - RO
-     - ``[9:0]`` complete fragments held, ``[31:16]`` ``oldest``
+     - ``[9:0]`` presence bits set (complete fragments whose descriptor is written and not yet released),
+       ``[31:16]`` ``oldest``
    * - ``0x0020``
      - ``CNT_RELEASED``
      - RO
@@ -401,7 +410,7 @@ read-only registers are ignored and end with OKAY.
 Writes to a context entry are staged. A write to any word but the last of an entry (``DYNAMIC`` word 0, ``STATIC``
 words 0 to 2) stores the word in a staging register that the two memories share, indexed by the word number. A write
 to the last word writes the whole entry, made of the staged words and the new last word. A read of any word returns
-that word of the entry as stored.
+that word of the entry as stored. The staging register is not reset.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -457,9 +466,9 @@ handshake that each reset must clear, and they hold only with every clock that t
    * - ``bb_rst_n``
      - 40 ns
      - 20 ``bb_clk``, 42 ``core_clk``
-     - The carrier ports close as ``bb_rst_n`` falls, and the carrier logic enters reset 2 to 3 ``bb_clk`` edges
-       later. Every FIFO is flushed, and the core aborts each open fragment and counts it. Fragments already
-       complete are released as usual. The ports open once the flush is acknowledged after release.
+     - The carrier ports close and the carrier logic enters reset 2 to 3 ``bb_clk`` edges after the fall. Every
+       FIFO is flushed, and the core aborts each open fragment and counts it. Fragments already complete are
+       released as usual. The ports open once the flush is acknowledged after release.
    * - ``hresetn``
      - 20 ns
      - 8 ``hclk``
