@@ -44,7 +44,6 @@
       "+test=drain",
       "+test=reorder",
       "+test=loss",
-      "+test=restart_open",
       "+test=overrun",
       "+test=errors",
       "+test=stalls",

@@ -1714,6 +1714,10 @@ module hawaiite_bgd_tb;
     make_frames(frames, model.expected, 100, SIZE_MIXED);
     offer(frames, 1.5);
     quiesce("after long fade");
+
+    // the same long fade with a carrier stopped in mid-fragment, from a new BASE
+    host_write(ADDR_CTRL, 0);
+    test_restart_open();
   endtask
 
   // A carrier that stops in mid-fragment must not keep the late restart from picking the traffic up
