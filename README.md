@@ -12,7 +12,9 @@ The picture shows the final database of run `release-1.0b`, with power nets hidd
 south edge as four facing pairs, the static-chain pair and the descriptor and context macros in the northwest, and
 the northeast keep-out. The buses cross the bank row on M6 (light blue). The placed design is in `runs/place.png`.
 
-**Status.** The design is not signed off. Run `release-1.0b` (`runs/release-1.0b.rst`), a clean build whose last
+**Status.** The design is not signed off. The layout figures below come from run `release-1.0b`, which predates the
+late restart change of commit 794e26e (design review S5a) and the bank register placement of commit 4a94c70, so no
+layout of the current RTL and flow stands in this table yet. Run `release-1.0b` (`runs/release-1.0b.rst`), a clean build whose last
 stages ran at commit 2b336fa, passes every sign-off check but one: clock slew at 8 clock pins on four leaves of the
 egress capture trees (103.2 ps at TT against 60 ps), which stays open in `signoff/pending` with its four attempts
 (the clock slew ECO trials of `runs/clock-eco-1.rst` among them).
