@@ -149,6 +149,16 @@ stage reached. Area is standard-cell area without taps and fill.
      - 288 to 293 router markers, most of them in the database as read back; sign-off not run
      - 68,528 (the copy trials add four)
      - 10,130
+   * - ``route-5``
+     - commit 33bb717 (late restart passes open fragments), flow of 4a94c70 (bank registers beside their banks)
+     - detailed route and extraction; the timing ECO was not finished
+     - -2.0 (routed, before the ECO); +24.7 at global route
+     - -2.6
+     - -6.8 (routed, before the ECO); +10.0 at global route
+     - 0
+     - 0 (router); sign-off not run
+     - 68,358 at global route (with taps)
+     - not recorded
 
 Records: ``placement.rst`` (the placement runs, the cell count and the outline), ``mutants-baseline.rst`` (the
 netlist simulation fault found by the mutants check), ``cts-trial.rst`` (the first clock tree trials),
@@ -158,4 +168,5 @@ shift clock balance and the ECO stage), ``route-3.rst`` (baseband balance in shi
 threshold-voltage ECO) and ``route-4.rst`` (outline of 280 x 187 um, stitches beside the macros, shift hold repair,
 and the trials stopped on the way) and ``release-1.0.rst`` (port flags, tree balance on measured arrivals, LVT
 scan clock chains) and ``release-1.0b.rst`` (the release run, the fanout bound and the clock leaf trials) and
-``clock-eco-1.rst`` (the clock slew ECO trials on the routed database).
+``clock-eco-1.rst`` (the clock slew ECO trials on the routed database) and ``route-5.rst`` (the late restart RTL
+and the bank registers placed beside their banks).

@@ -12,32 +12,41 @@ The picture shows the final database of run `release-1.0b`, with power nets hidd
 south edge as four facing pairs, the static-chain pair and the descriptor and context macros in the northwest, and
 the northeast keep-out. The buses cross the bank row on M6 (light blue). The placed design is in `runs/place.png`.
 
-**Status.** The design is not signed off. The layout figures below come from run `release-1.0b`, which predates the
-late restart change of commit 794e26e (design review S5a) and the bank register placement of commit 4a94c70, so no
-layout of the current RTL and flow stands in this table yet. Run `release-1.0b` (`runs/release-1.0b.rst`), a clean build whose last
-stages ran at commit 2b336fa, passes every sign-off check but one: clock slew at 8 clock pins on four leaves of the
-egress capture trees (103.2 ps at TT against 60 ps), which stays open in `signoff/pending` with its four attempts
-(the clock slew ECO trials of `runs/clock-eco-1.rst` among them).
-Setup and hold pass in both modes at every corner (+9.6 ps setup at SS, +0.6 ps hold at FF), signal slew and
-capacitance pass, and the project's own checks pass: the clock check at SS and FF (latest sink 342.6 ps, skew 76.3 ps,
-every scheduled pin within 15 ps), cells, scan shift, the four-state reset check and the formal proof. The bench now
-catches 30 of 30 mutants and 19 of 20 in control logic, and the one survivor is proved equivalent (function checks at
-commit 7e9c40e). Every figure in the table below names its run.
+**Status.** The design is not signed off. The current RTL and flow (commit 4a94c70, with the late restart that
+passes open fragments of design review S5a and the bank registers placed beside their banks) were built in run
+`route-5` (`runs/route-5.rst`) from an empty build folder through placement, the clock tree and global route: +24.7
+ps setup at SS and +10.0 ps hold at FF on global-route parasitics, no overflow, and the latest core_clk register at
+324.3 ps at the tree stage (343.5 ps in release-1.0). Detailed routing ended with no violation. Before the timing
+ECO, the routed database reads -2.0 ps setup at SS and -6.8 ps hold at FF. The clock check fails on insertion
+(366.8 ps) and skew (105.2 ps), because two gated trees in the westmost bank channel hang on a tree leaf across two
+macros. A diagnostic probe reads the clock slew at 35.7 ps at worst, so the capture leaves' slew miss is gone there.
+The ECO, sign-off and views of route-5 have not run, so the
+routed and sign-off rows of the table still come from run `release-1.0b` (`runs/release-1.0b.rst`), whose RTL
+predates the late restart change. That run passes every sign-off check but one: clock slew at 8 clock pins on four
+leaves of the egress capture trees (103.2 ps at TT against 60 ps), which stays open in `signoff/pending` with its
+attempts. Its capture registers of one gated clock sat in two columns 40 um apart, the split that route-5's
+placement removes. In release-1.0b setup and hold pass in both modes at every corner (+9.6 ps setup at SS, +0.6 ps
+hold at FF), signal slew and capacitance pass, and the project's own checks pass: the clock check at SS and FF
+(latest sink 342.6 ps, skew 76.3 ps, every scheduled pin within 15 ps), cells, scan shift, the four-state reset
+check and the formal proof. On the current RTL the bench catches 30 of 30 mutants and 19 of 20 in control logic, and
+the one survivor is proved equivalent (function checks at commit 33bb717, `make formal`). Every figure in the table
+below names its run.
 
 The planned size was first estimated at 49,000 placed standard cells. No allowed ingress FIFO depth reaches it
-(59,359 cells at depth 6, 63,825 at depth 8), so the specification corrects it to about 61,000; run `route-4` placed
-60,780, and sign-off counts 68,528 placed cells in `release-1.0b` with taps and fill.
+(59,359 cells at depth 6, 63,825 at depth 8), so the specification corrects it to about 61,000; run `route-5` placed
+60,553, and sign-off counts 68,528 placed cells in `release-1.0b` with taps and fill.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Egress beats while a backlog drains | at least 1000 per mille | 1000 per mille | bench `drain` |
-| Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.38 Gb/s taken of 99.43 Gb/s offered over the same window, 5 beats waiting | bench `workload` (function checks at 7e9c40e) |
-| Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,780 | `route-4` placement (`make count-cells`) |
+| Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.38 Gb/s taken of 99.43 Gb/s offered over the same window, 5 beats waiting | bench `workload` (function checks at 33bb717) |
+| Traffic after a fade with one carrier stopped in mid-fragment | at most the late limit plus three fragments lost, the rest delivered | 18 of 60 late, 42 delivered in order | bench `loss` (function checks at 33bb717) |
+| Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,553 | `route-5` placement (`make count-cells`) |
 | Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `release-1.0b` `signoff` size |
-| Utilization outside the keep-out | 53% at the start | 52.9% at the floorplan, 53.1% placed, 55.8% routed | `route-4` (`check_floorplan.tcl`, `check_cells.tcl`) |
-| Setup at SS and hold at FF after global route and repair | met | +30.3 ps, +7.0 ps (global-route parasitics) | `route-4` global route |
+| Utilization outside the keep-out | 53% at the start | 53.0% at the floorplan, 53.0% placed (`route-5`, `check_floorplan.tcl`); 55.8% routed (`release-1.0b`, `check_cells.tcl`) | as named |
+| Setup at SS and hold at FF after global route and repair | met | +24.7 ps, +10.0 ps (global-route parasitics) | `route-5` global route |
 | Setup and hold in both modes, SS and FF, routed and extracted | met | +9.6 ps setup at SS, +0.6 ps hold at FF, shift hold +11.2 ps at SS (closed) | `release-1.0b` `signoff` slack |
 | core_clk insertion delay at every sink | at most 350 ps | 342.6 ps at SS, 243.0 ps at FF (closed) | `release-1.0b` final (`check_clock.tcl`) |
 | Skew among unscheduled sinks | at most 80 ps | 76.3 ps at SS, 59.6 ps at FF (closed) | `release-1.0b` final |
@@ -50,15 +59,18 @@ The planned size was first estimated at 49,000 placed standard cells. No allowed
 | Clock slew | at most 60 ps | 103.2 ps at TT, 8 pins on four leaves (open; clock slew ECO trials in `runs/clock-eco-1.rst`) | `release-1.0b` `signoff` clocks |
 | Signal slew | at most 320 ps | 0 pins over, worst 316.4 ps at SS (closed) | `release-1.0b` `signoff` electrical |
 | Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist | `release-1.0b` final (`scan_shift_sim.sh`) |
-| RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (957 of 965 lines, 395 of 403 branches) | function checks at 7e9c40e (`signoff run --only lock,design,bench,coverage,mutants`); `release-1.0b`: 98.1%, 97.3% |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` | function checks at 7e9c40e; `release-1.0b`: 29 of 30, 17 of 20 |
+| RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (959 of 967 lines, 395 of 403 branches) | function checks at 33bb717 (`signoff run --only lock,design,bench,coverage,mutants`); `release-1.0b`: 98.1%, 97.3% |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` | function checks at 33bb717; `release-1.0b`: 29 of 30, 17 of 20 |
 
-The placement, size and global-route rows come from run `route-4`, which used the RTL of commit d67ba71; the bench figures come from `make test` and sign-off at the commit that carries this table. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
+The placement and global-route rows come from run `route-5`, built from commit 4a94c70 (the current RTL and flow); the size and every routed row come from run `release-1.0b`, whose RTL predates the late restart change; the bench figures come from `make test` and sign-off at the commit that carries this table. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
 
 ## Release 1.0
 
 Release 1.0 is the block as built by run `release-1.0b` (`runs/release-1.0b.rst`) from commit 2b336fa. It is not
-signed off: the clock slew limit is missed at 8 pins on four clock leaves (103.2 ps at TT against 60 ps), listed in `signoff/pending`. The release delivers:
+signed off: the clock slew limit is missed at 8 pins on four clock leaves (103.2 ps at TT against 60 ps), listed in
+`signoff/pending`. Its RTL has the late restart fault of design review S5a (a carrier stopped in mid-fragment holds
+the restart back), which the RTL on main mends, and no release has been made of the mended RTL. Built from main, the
+items below come from the current RTL and flow. The release delivers:
 
 | Item | Where | Made by |
 |---|---|---|
