@@ -130,6 +130,10 @@ leaf inside it and came out at 294 to 297 ps.
 
 The timing ECO was still running when this record was written, and the final stage, sign-off and the views have not
 run on route-5. The ECO's memory clock trim swaps flavours and does not move a gate to another leaf, so it will not
-mend the two late groups. The next step is at the tree stage: hang every bank register gate on a top-tree leaf in its
-own channel, and balance the leaf trees on parasitics that see the macros (global-route estimates) rather than on the
-placement estimate.
+mend the two late groups. The next step is at the tree stage. A trial on route-5's placement hung each capture and
+write data gate on the nearest top-tree leaf that stands in the gate's own channel. Ten of the sixteen gates already
+hung on a leaf in their own channel and two moved, but at that point of the tree stage no top leaf stands in the
+westmost channel, so the four gates of banks 0 and 1 stayed where they were, and the trial was stopped there (``Bank
+register gates moved to a leaf in their own channel: 2``). That channel needs a leaf buffer of its own, placed at the
+channel's mouth above the bank row so that its input net crosses no macro, or the leaf trees need balancing on
+parasitics that see the macros (global-route estimates) rather than on the placement estimate.
