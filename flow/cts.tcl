@@ -272,6 +272,76 @@ foreach inst [$block getInsts] {
   $clock_pin connect [[$target findITerm Y] getNet]
 }
 puts "Clock gates moved to the top tree: $moved_gates, registers moved to the register tree: $moved_registers"
+
+# Bank register gates on a leaf of their own channel
+# The builder hung the write data gates of banks 0 and 1 on a top leaf in the next channel (route-5). Their clock
+# net then crosses two macros, where M1 to M4 are blocked and M6 carries the bank-row buses, which the placement
+# estimate of the balance below does not see, and both groups came out about 40 ps later than the balance aimed.
+# Each capture and write data gate moves to the nearest top leaf that stands in its own channel. A channel without
+# one gets a leaf of its own at its mouth above the bank row, fed from the net that fed the gates' leaf, so that
+# no clock net of these gates crosses a macro.
+set bank_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match $::env(BANK_PATTERN) [$inst getName]]} continue
+  list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]
+}]]
+set channels {}
+for {set index 1} {$index < [llength $bank_boxes]} {incr index} {
+  lassign [lindex $bank_boxes [expr {$index - 1}]] - left top_left
+  lassign [lindex $bank_boxes $index] right - top_right
+  if {$right > $left} { lappend channels [list $left $right [expr {max($top_left, $top_right)}]] }
+}
+set top_leaves [lmap buffer [$block getInsts] {
+  if {![string match clkbuf_leaf_*_core_clock [$buffer getName]]} continue
+  set buffer
+}]
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+set channel_gates 0
+set channel_leaves 0
+foreach channel $channels {
+  lassign $channel left right top
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match *u_wdata_gate.u_cell [$inst getName]] && ![string match *u_capture_gate.u_cell [$inst getName]]} {
+      continue
+    }
+    set x [lindex [$inst getLocation] 0]
+    if {$x >= $left && $x <= $right} { lappend gates $inst }
+  }
+  if {![llength $gates]} continue
+  set inside [lmap buffer $top_leaves {
+    set buffer_x [lindex [$buffer getLocation] 0]
+    if {$buffer_x < $left || $buffer_x > $right} continue
+    set buffer
+  }]
+  if {![llength $inside]} {
+    set feeder [[[[lindex $gates 0] findITerm CLK] getNet] getFirstOutput]
+    set parent [[[$feeder getInst] findITerm A] getNet]
+    set leaf [odb::dbInst_create $block $leaf_master clkbuf_channel_[incr channel_leaves]]
+    set net [odb::dbNet_create $block clknet_channel_$channel_leaves]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $parent
+    [$leaf findITerm Y] connect $net
+    $leaf setLocation [expr {($left + $right - [$leaf_master getWidth]) / 2}] [expr {$top + 2 * [$block getDbUnitsPerMicron]}]
+    $leaf setPlacementStatus PLACED
+    set inside [list $leaf]
+  }
+  foreach inst $gates {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach buffer $inside {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
+    }
+    set clock_pin [$inst findITerm CLK]
+    set target_net [[[lindex $best 1] findITerm Y] getNet]
+    if {[$clock_pin getNet] eq $target_net} continue
+    $clock_pin disconnect
+    $clock_pin connect $target_net
+    incr channel_gates
+  }
+}
+puts "Bank register gates moved to a leaf in their own channel: $channel_gates, new channel leaves: $channel_leaves"
 estimate_parasitics -placement
 
 # The builder's dummy loads are buffers whose output is left unconnected
