@@ -130,10 +130,23 @@ leaf inside it and came out at 294 to 297 ps.
 
 The timing ECO was still running when this record was written, and the final stage, sign-off and the views have not
 run on route-5. The ECO's memory clock trim swaps flavours and does not move a gate to another leaf, so it will not
-mend the two late groups. The next step is at the tree stage. A trial on route-5's placement hung each capture and
-write data gate on the nearest top-tree leaf that stands in the gate's own channel. Ten of the sixteen gates already
-hung on a leaf in their own channel and two moved, but at that point of the tree stage no top leaf stands in the
-westmost channel, so the four gates of banks 0 and 1 stayed where they were, and the trial was stopped there (``Bank
-register gates moved to a leaf in their own channel: 2``). That channel needs a leaf buffer of its own, placed at the
-channel's mouth above the bank row so that its input net crosses no macro, or the leaf trees need balancing on
-parasitics that see the macros (global-route estimates) rather than on the placement estimate.
+mend the two late groups. The mend is at the tree stage, and commit 6fb38f1 makes it. A first trial on route-5's
+placement hung each capture and write data gate on the nearest top-tree leaf that stands in the gate's own channel.
+Ten of the sixteen gates already hung on such a leaf and two moved, but at that point of the tree stage no top leaf
+stands in the westmost channel, so the four gates of banks 0 and 1 stayed where they were, and the trial was stopped
+(``Bank register gates moved to a leaf in their own channel: 2``). The second trial, which is the commit, gives a
+channel without a top leaf a leaf buffer of its own at its mouth above the bank row, fed from the net that fed the
+gates' old leaf, so that no clock net of these gates crosses a macro. From the tree stage to global route on route-5's
+placement it gave:
+
+::
+
+   Bank register gates moved to a leaf in their own channel: 6, new channel leaves: 1
+   Tree balance: 17 buffers, latest registers 307.1 to 324.3 ps at slow
+   Global route before repair, core_clk registers at slow: 309.2 to 360.4 ps, mean 332.2 ps
+   Global route before repair, core_clk registers at fast: 214.1 to 263.3 ps, mean 235.9 ps
+
+Route-5 read 298.9 to 398.8 ps and 211.6 to 294.2 ps at the same point, so the spread at SS fell from 100 to 51 ps on
+the same estimate. Global-route estimates read the latest register high (route-5 read 398.8 ps there and 366.8 ps
+routed), so only a routed run can give the insertion and skew against their limits. No run has yet taken the change
+through detailed routing.

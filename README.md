@@ -12,15 +12,17 @@ The picture shows the final database of run `release-1.0b`, with power nets hidd
 south edge as four facing pairs, the static-chain pair and the descriptor and context macros in the northwest, and
 the northeast keep-out. The buses cross the bank row on M6 (light blue). The placed design is in `runs/place.png`.
 
-**Status.** The design is not signed off. The current RTL and flow (commit 4a94c70, with the late restart that
-passes open fragments of design review S5a and the bank registers placed beside their banks) were built in run
+**Status.** The design is not signed off. The current RTL with the flow of commit 4a94c70 (the late restart that
+passes open fragments of design review S5a, and the bank registers placed beside their banks) was built in run
 `route-5` (`runs/route-5.rst`) from an empty build folder through placement, the clock tree and global route: +24.7
 ps setup at SS and +10.0 ps hold at FF on global-route parasitics, no overflow, and the latest core_clk register at
 324.3 ps at the tree stage (343.5 ps in release-1.0). Detailed routing ended with no violation. Before the timing
 ECO, the routed database reads -2.0 ps setup at SS and -6.8 ps hold at FF. The clock check fails on insertion
 (366.8 ps) and skew (105.2 ps), because two gated trees in the westmost bank channel hang on a tree leaf across two
-macros. A diagnostic probe reads the clock slew at 35.7 ps at worst, so the capture leaves' slew miss is gone there.
-The ECO, sign-off and views of route-5 have not run, so the
+macros. Commit 6fb38f1 gives those gates a leaf in their own channel, and on route-5's placement it narrowed the
+register spread at global route from 100 to 51 ps at SS, but no run has routed it yet. A diagnostic probe reads the
+clock slew of route-5 at 35.7 ps at worst, so the capture leaves' slew miss is gone there. The ECO, sign-off and
+views of route-5 have not run, so the
 routed and sign-off rows of the table still come from run `release-1.0b` (`runs/release-1.0b.rst`), whose RTL
 predates the late restart change. That run passes every sign-off check but one: clock slew at 8 clock pins on four
 leaves of the egress capture trees (103.2 ps at TT against 60 ps), which stays open in `signoff/pending` with its
@@ -62,7 +64,7 @@ The planned size was first estimated at 49,000 placed standard cells. No allowed
 | RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (959 of 967 lines, 395 of 403 branches) | function checks at 33bb717 (`signoff run --only lock,design,bench,coverage,mutants`); `release-1.0b`: 98.1%, 97.3% |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` | function checks at 33bb717; `release-1.0b`: 29 of 30, 17 of 20 |
 
-The placement and global-route rows come from run `route-5`, built from commit 4a94c70 (the current RTL and flow); the size and every routed row come from run `release-1.0b`, whose RTL predates the late restart change; the bench figures come from `make test` and sign-off at the commit that carries this table. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
+The placement and global-route rows come from run `route-5`, built from the current RTL with the flow of commit 4a94c70, before the channel leaves of commit 6fb38f1; the size and every routed row come from run `release-1.0b`, whose RTL predates the late restart change; the bench figures come from `make test` and sign-off at the commit that carries this table. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
 
 ## Release 1.0
 
