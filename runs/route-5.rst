@@ -147,6 +147,7 @@ placement it gave:
    Global route before repair, core_clk registers at fast: 214.1 to 263.3 ps, mean 235.9 ps
 
 Route-5 read 298.9 to 398.8 ps and 211.6 to 294.2 ps at the same point, so the spread at SS fell from 100 to 51 ps on
-the same estimate. Global-route estimates read the latest register high (route-5 read 398.8 ps there and 366.8 ps
+the same estimate. After repair the trial read +21.9 ps setup at SS and +9.6 ps hold at FF with no overflow (route-5:
++24.7 ps and +10.0 ps). Global-route estimates read the latest register high (route-5 read 398.8 ps there and 366.8 ps
 routed), so only a routed run can give the insertion and skew against their limits. No run has yet taken the change
 through detailed routing.
