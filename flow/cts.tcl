@@ -229,22 +229,29 @@ puts "Delay buffers of the tree builder removed: $delay_buffers"
 # nearest top leaf and such flip-flops to the nearest register leaf with room. On a trial placement the gates
 # under the register tree reached their registers at 345 to 391 ps at SS, against 214 to 256 ps for the others,
 # and with the moves and the balance below all registers fell within 295 to 344 ps.
-proc nearest_buffer {inst pattern limit} {
+proc nearest_of {inst buffers} {
   lassign [$inst getLocation] x y
   set best ""
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
+  }
+  return [lindex $best 1]
+}
+
+proc nearest_buffer {inst pattern limit} {
+  set candidates {}
   foreach buffer [[ord::get_db_block] getInsts] {
     if {![string match $pattern [$buffer getName]]} continue
     set loads 0
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal]} { incr loads }
     }
-    if {$loads >= $limit} continue
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
+    if {$loads < $limit} { lappend candidates $buffer }
   }
-  if {$best eq ""} { error "no buffer $pattern with fewer than $limit loads for [$inst getName]" }
-  return [lindex $best 1]
+  if {![llength $candidates]} { error "no buffer $pattern with fewer than $limit loads for [$inst getName]" }
+  return [nearest_of $inst $candidates]
 }
 
 set moved_gates 0
@@ -294,19 +301,22 @@ set top_leaves [lmap buffer [$block getInsts] {
   if {![string match clkbuf_leaf_*_core_clock [$buffer getName]]} continue
   set buffer
 }]
+set bank_gates [lmap inst [$block getInsts] {
+  if {![string match *u_wdata_gate.u_cell [$inst getName]] && ![string match *u_capture_gate.u_cell [$inst getName]]} {
+    continue
+  }
+  set inst
+}]
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 set channel_gates 0
 set channel_leaves 0
 foreach channel $channels {
   lassign $channel left right top
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {![string match *u_wdata_gate.u_cell [$inst getName]] && ![string match *u_capture_gate.u_cell [$inst getName]]} {
-      continue
-    }
+  set gates [lmap inst $bank_gates {
     set x [lindex [$inst getLocation] 0]
-    if {$x >= $left && $x <= $right} { lappend gates $inst }
-  }
+    if {$x < $left || $x > $right} continue
+    set inst
+  }]
   if {![llength $gates]} continue
   set inside [lmap buffer $top_leaves {
     set buffer_x [lindex [$buffer getLocation] 0]
@@ -326,15 +336,8 @@ foreach channel $channels {
     set inside [list $leaf]
   }
   foreach inst $gates {
-    lassign [$inst getLocation] x y
-    set best ""
-    foreach buffer $inside {
-      lassign [$buffer getLocation] buffer_x buffer_y
-      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
-    }
     set clock_pin [$inst findITerm CLK]
-    set target_net [[[lindex $best 1] findITerm Y] getNet]
+    set target_net [[[nearest_of $inst $inside] findITerm Y] getNet]
     if {[$clock_pin getNet] eq $target_net} continue
     $clock_pin disconnect
     $clock_pin connect $target_net
