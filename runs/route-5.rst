@@ -104,6 +104,9 @@ On the extracted parasitics, before the timing ECO::
    Routed slow: setup WNS -2.0 ps TNS -2.6 ps, hold WNS 26.1 ps TNS 0.0 ps
    Routed fast: setup WNS 198.2 ps TNS 0.0 ps, hold WNS -6.8 ps TNS -15.2 ps
 
+``runs/route-5.png`` shows the routed database before the ECO, made with the picture command of ``flow/final.tcl``
+(power nets hidden). The bank register columns stand in the bank channels.
+
 The clock check on the routed database (``make check-clock``, before the ECO) fails at both corners::
 
    FAIL insertion: latest sink 366.8 ps, limit 350 ps

@@ -10,7 +10,7 @@ ASAP7 block (`hawaiite_bgd`) with 16 SRAM macros.
 
 The picture shows the final database of run `release-1.0b`, with power nets hidden: the eight fragment banks along the
 south edge as four facing pairs, the static-chain pair and the descriptor and context macros in the northwest, and
-the northeast keep-out. The buses cross the bank row on M6 (light blue). The placed design is in `runs/place.png`.
+the northeast keep-out. The buses cross the bank row on M6 (light blue). The routed database of run `route-5`, before its timing ECO, is in `runs/route-5.png`. The placed design of release 1.0 is in `runs/place.png`.
 
 **Status.** The design is not signed off. The current RTL with the flow of commit 4a94c70 (the late restart that
 passes open fragments of design review S5a, and the bank registers placed beside their banks) was built in run
@@ -22,7 +22,7 @@ ECO, the routed database reads -2.0 ps setup at SS and -6.8 ps hold at FF. The c
 macros. Commit 6fb38f1 gives those gates a leaf in their own channel, and on route-5's placement it narrowed the
 register spread at global route from 100 to 51 ps at SS, but no run has routed it yet. A diagnostic probe reads the
 clock slew of route-5 at 35.7 ps at worst, so the capture leaves' slew miss is gone there. The ECO, sign-off and
-views of route-5 have not run, so the
+views of route-5 have not run, so the picture above and the
 routed and sign-off rows of the table still come from run `release-1.0b` (`runs/release-1.0b.rst`), whose RTL
 predates the late restart change. That run passes every sign-off check but one: clock slew at 8 clock pins on four
 leaves of the egress capture trees (103.2 ps at TT against 60 ps), which stays open in `signoff/pending` with its
