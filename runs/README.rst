@@ -159,6 +159,16 @@ stage reached. Area is standard-cell area without taps and fill.
      - 0 (router); sign-off not run
      - 68,358 at global route (with taps)
      - not recorded
+   * - ``route-6``
+     - commit 33bb717, flow of 26518b9 (route-5's flow plus the channel leaves of the clock tree stage)
+     - detailed route and extraction; timing ECO running
+     - -7.1 (routed, before the ECO); +21.9 at global route
+     - -10.9
+     - +0.2 (routed, before the ECO); +9.6 at global route
+     - 0
+     - 0 (router); sign-off not run
+     - 60,553 placed (no taps or fill)
+     - not recorded
 
 Records: ``placement.rst`` (the placement runs, the cell count and the outline), ``mutants-baseline.rst`` (the
 netlist simulation fault found by the mutants check), ``cts-trial.rst`` (the first clock tree trials),
@@ -169,4 +179,5 @@ threshold-voltage ECO) and ``route-4.rst`` (outline of 280 x 187 um, stitches be
 and the trials stopped on the way) and ``release-1.0.rst`` (port flags, tree balance on measured arrivals, LVT
 scan clock chains) and ``release-1.0b.rst`` (the release run, the fanout bound and the clock leaf trials) and
 ``clock-eco-1.rst`` (the clock slew ECO trials on the routed database) and ``route-5.rst`` (the late restart RTL
-and the bank registers placed beside their banks).
+and the bank registers placed beside their banks) and ``route-6.rst`` (the channel leaves of the clock tree, routed,
+and the late memory clock of bank 4).

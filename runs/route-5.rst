@@ -131,8 +131,8 @@ buses. The placement estimate on which the tree stage balanced does not see that
 40 ps later than the balance aimed while the others came out earlier. The capture gates of the same channel hang on a
 leaf inside it and came out at 294 to 297 ps.
 
-The timing ECO was still running when this record was written, and the final stage, sign-off and the views have not
-run on route-5. The ECO's memory clock trim swaps flavours and does not move a gate to another leaf, so it will not
+The timing ECO was stopped unfinished when the session that ran it ended, and the final stage, sign-off and the views
+never ran on route-5. The ECO's memory clock trim swaps flavours and does not move a gate to another leaf, so it will not
 mend the two late groups. The mend is at the tree stage, and commit 6fb38f1 makes it. A first trial on route-5's
 placement hung each capture and write data gate on the nearest top-tree leaf that stands in the gate's own channel.
 Ten of the sixteen gates already hung on such a leaf and two moved, but at that point of the tree stage no top leaf
@@ -152,5 +152,5 @@ placement it gave:
 Route-5 read 298.9 to 398.8 ps and 211.6 to 294.2 ps at the same point, so the spread at SS fell from 100 to 51 ps on
 the same estimate. After repair the trial read +21.9 ps setup at SS and +9.6 ps hold at FF with no overflow (route-5:
 +24.7 ps and +10.0 ps). Global-route estimates read the latest register high (route-5 read 398.8 ps there and 366.8 ps
-routed), so only a routed run can give the insertion and skew against their limits. No run has yet taken the change
-through detailed routing.
+routed), so only a routed run can give the insertion and skew against their limits. Run route-6
+(``route-6.rst``) took the change through detailed routing.

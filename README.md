@@ -19,8 +19,10 @@ ps setup at SS and +10.0 ps hold at FF on global-route parasitics, no overflow, 
 324.3 ps at the tree stage (343.5 ps in release-1.0). Detailed routing ended with no violation. Before the timing
 ECO, the routed database reads -2.0 ps setup at SS and -6.8 ps hold at FF. The clock check fails on insertion
 (366.8 ps) and skew (105.2 ps), because two gated trees in the westmost bank channel hang on a tree leaf across two
-macros. Commit 6fb38f1 gives those gates a leaf in their own channel, and on route-5's placement it narrowed the
-register spread at global route from 100 to 51 ps at SS, but no run has routed it yet. A diagnostic probe reads the
+macros. Commit 6fb38f1 gives those gates a leaf in their own channel. Run `route-6` (`runs/route-6.rst`) routed it
+clean: before its timing ECO the clock check passes insertion (322.4 ps) and skew (54.8 ps) and misses only the
+schedule of bank 4's memory clock (22.4 ps late at SS, 21.3 ps at FF), whose buffer hangs on a tree leaf 86 um away.
+The ECO, sign-off and views of route-6 have not finished. A diagnostic probe reads the
 clock slew of route-5 at 35.7 ps at worst, so the capture leaves' slew miss is gone there. The ECO, sign-off and
 views of route-5 have not run, so the picture above and the
 routed and sign-off rows of the table still come from run `release-1.0b` (`runs/release-1.0b.rst`), whose RTL
