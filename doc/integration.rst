@@ -6,7 +6,7 @@ what the chip needs in order to place, power, clock and time it. Every figure co
 clean build from an empty build folder whose last stages ran at commit ``2b336fa``, and its final database. That run
 is not signed off, because the clock slew limit is still missed at four clock leaves (see the last section). The
 RTL on main mends the late restart (*Hawaiite-BGD design review*, item S5a) and its flow places the bank registers
-beside their banks. Run ``route-5`` of that RTL and flow has not reached sign-off, so these notes describe release
+beside their banks. Runs ``route-5`` and ``route-6`` of that RTL have not reached sign-off, so these notes describe release
 1.0. The ports, clocks, resets and constraints are the same for both, while the pin positions, the scan chain
 lengths and every measured figure below are those of release 1.0. The behaviour at the ports
 is given in the *Hawaiite-BGD interface*.

@@ -161,7 +161,7 @@ stage reached. Area is standard-cell area without taps and fill.
      - not recorded
    * - ``route-6``
      - commit 33bb717, flow of 26518b9 (route-5's flow plus the channel leaves of the clock tree stage)
-     - detailed route and extraction; timing ECO running
+     - detailed route and extraction; the timing ECO was stopped unfinished after 2 h 13 min
      - -7.1 (routed, before the ECO); +21.9 at global route
      - -10.9
      - +0.2 (routed, before the ECO); +9.6 at global route

@@ -71,5 +71,25 @@ Timing ECO
 The ECO's memory clock trim gave banks 2, 3, 5, 6 and 7 slower flavours (worst misses -23.8 to -1.7, -24.3 to -2.4,
 -16.6 to -7.8, -13.9 to +1.8 and -15.2 to +0.2 ps) and left bank 4 at +22.4 ps. The scan clock trim brought the
 ``hclk`` tree to 459.7 ps against the core_clk mean of 459.3 ps (mean of both corners), and the ``bb_clk`` tree to
-471.8 ps, 12.5 ps late, with all 16 of its chain cells swapped. The ECO was still running when this record was
-first written, two hours in.
+471.8 ps, 12.5 ps late, with all 16 of its chain cells swapped. Those lines were in the log 51 minutes after the
+stage started. The next line, the trim's closing report of the scan clock at SS, came 77 minutes later::
+
+   Scan clock at slow: hclk registers 587.4 ps, core_clk registers 566.5 ps
+
+A stack sample of the process in that time stood in the worst-slack search (``Search::wnsTnsPreamble``, walking the
+endpoints) that the shared ``core_clock_arrival_ps`` runs before it reads each pin, so each of the 9,358 register
+pins cost about 0.5 s. The report at FF would have taken as long again, so the stage was stopped after 2 h 13 min,
+before the threshold-voltage swaps, and route-6 has no ECO database. Release-1.0b's ECO took 104 minutes, most of it
+in the same measurement.
+
+A version of the stage that updated each pin's arrivals with ``vertex_worst_arrival_path`` instead of the search
+ran in 7 minutes but was wrong: it found no flavour that moved any memory clock pin (``memory_clock_3
+BUFx12f_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL, worst miss -23.8 to -23.8 ps``, where the stage above had gone to R
+and -1.7 ps) and made one swap on each scan chain. A trial on the routed database confirmed the cause: after a swap
+of ``memory_clock_3`` the call returned the arrival from before the swap (218.9 ps at ``g_bank[2]``'s clock pin,
+against 241.1 ps from the full search), with ``find_delays`` before it too. That version was taken out, and its
+database was not used. The same trial read the full search at 0.2 ms a pin when nothing had changed since the last
+one, so something in the trim leaves the search doing its whole walk at every call; that cause was not found.
+
+Not run on route-6: the timing ECO to its end, the final stage, sign-off, ``make check-clock`` on a final database,
+the views and the pin table. The figures above are of the routed database before the ECO.

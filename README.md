@@ -22,10 +22,10 @@ ECO, the routed database reads -2.0 ps setup at SS and -6.8 ps hold at FF. The c
 macros. Commit 6fb38f1 gives those gates a leaf in their own channel. Run `route-6` (`runs/route-6.rst`) routed it
 clean: before its timing ECO the clock check passes insertion (322.4 ps) and skew (54.8 ps) and misses only the
 schedule of bank 4's memory clock (22.4 ps late at SS, 21.3 ps at FF), whose buffer hangs on a tree leaf 86 um away.
-The ECO, sign-off and views of route-6 have not finished. A diagnostic probe reads the
-clock slew of route-5 at 35.7 ps at worst, so the capture leaves' slew miss is gone there. The ECO, sign-off and
-views of route-5 have not run, so the picture above and the
-routed and sign-off rows of the table still come from run `release-1.0b` (`runs/release-1.0b.rst`), whose RTL
+Route-6's timing ECO was stopped unfinished after 2 h 13 min, in the clock arrival measurement of its scan clock
+trim, so route-6 has no final database, sign-off or views. A diagnostic probe reads the
+clock slew of route-5 at 35.7 ps at worst, so the capture leaves' slew miss is gone there. Route-5's ECO was stopped
+unfinished too, so neither run has been signed off, and the picture above and the routed and sign-off rows of the table still come from run `release-1.0b` (`runs/release-1.0b.rst`), whose RTL
 predates the late restart change. That run passes every sign-off check but one: clock slew at 8 clock pins on four
 leaves of the egress capture trees (103.2 ps at TT against 60 ps), which stays open in `signoff/pending` with its
 attempts. Its capture registers of one gated clock sat in two columns 40 um apart, the split that route-5's
@@ -50,7 +50,7 @@ The planned size was first estimated at 49,000 placed standard cells. No allowed
 | Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,553 | `route-5` placement (`make count-cells`) |
 | Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `release-1.0b` `signoff` size |
 | Utilization outside the keep-out | 53% at the start | 53.0% at the floorplan, 53.0% placed (`route-5`, `check_floorplan.tcl`); 55.8% routed (`release-1.0b`, `check_cells.tcl`) | as named |
-| Setup at SS and hold at FF after global route and repair | met | +24.7 ps, +10.0 ps (global-route parasitics) | `route-5` global route |
+| Setup at SS and hold at FF after global route and repair | met | +21.9 ps, +9.6 ps (global-route parasitics) | `route-6` global route |
 | Setup and hold in both modes, SS and FF, routed and extracted | met | +9.6 ps setup at SS, +0.6 ps hold at FF, shift hold +11.2 ps at SS (closed) | `release-1.0b` `signoff` slack |
 | core_clk insertion delay at every sink | at most 350 ps | 342.6 ps at SS, 243.0 ps at FF (closed) | `release-1.0b` final (`check_clock.tcl`) |
 | Skew among unscheduled sinks | at most 80 ps | 76.3 ps at SS, 59.6 ps at FF (closed) | `release-1.0b` final |
@@ -66,7 +66,7 @@ The planned size was first estimated at 49,000 placed standard cells. No allowed
 | RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (959 of 967 lines, 395 of 403 branches) | function checks at 33bb717 (`signoff run --only lock,design,bench,coverage,mutants`); `release-1.0b`: 98.1%, 97.3% |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` | function checks at 33bb717; `release-1.0b`: 29 of 30, 17 of 20 |
 
-The placement and global-route rows come from run `route-5`, built from the current RTL with the flow of commit 4a94c70, before the channel leaves of commit 6fb38f1; the size and every routed row come from run `release-1.0b`, whose RTL predates the late restart change; the bench figures come from `make test` and sign-off at the commit that carries this table. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
+The placement rows come from run `route-5` and the global-route row from run `route-6`, both built from the current RTL (route-6 with the flow on main, whose stages to placement are route-5's); the size and every routed row come from run `release-1.0b`, whose RTL predates the late restart change; the bench figures come from `make test` and sign-off at the commit that carries this table. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
 
 ## Release 1.0
 
