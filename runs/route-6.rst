@@ -89,7 +89,10 @@ and -1.7 ps) and made one swap on each scan chain. A trial on the routed databas
 of ``memory_clock_3`` the call returned the arrival from before the swap (218.9 ps at ``g_bank[2]``'s clock pin,
 against 241.1 ps from the full search), with ``find_delays`` before it too. That version was taken out, and its
 database was not used. The same trial read the full search at 0.2 ms a pin when nothing had changed since the last
-one, so something in the trim leaves the search doing its whole walk at every call; that cause was not found.
+one, so something in the ECO leaves the search doing its whole walk at every call. A further trial on the routed
+database made the scan probe clock, swapped four ``bb_clk`` chain cells and set the chain's do-not-touch marks back,
+as the trim does, and the search still read 200 register pins in 41 to 56 ms after each step. The cause was not
+found.
 
 Not run on route-6: the timing ECO to its end, the final stage, sign-off, ``make check-clock`` on a final database,
 the views and the pin table. The figures above are of the routed database before the ECO.
