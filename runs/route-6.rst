@@ -4,9 +4,10 @@ Run route-6
 Run ``route-6`` builds the RTL with the late restart that passes open fragments (design review S5a; the RTL of
 commit 33bb717) with the flow of route-5 plus the channel leaves of the clock tree stage (commit 6fb38f1, rewritten
 without a change of behaviour in 61e844b). It ran in a clean clone of commit 26518b9 with ``make final
-build/flow/eco.spef``, at 8 threads and 12 for detailed routing. The build folder was seeded with route-5's, and the stage stamps, which hold the content of
-each stage's inputs, kept synthesis to placement, whose RTL, scripts and settings are the same in both runs, and
-reran the clock tree stage and every stage after it. 
+build/flow/eco.spef``, at 8 threads and 12 for detailed routing. The build folder was seeded with route-5's, and the stage
+stamps, which hold the content of each stage's inputs, kept synthesis to placement, whose RTL, scripts and settings
+are the same in both runs, and reran the clock tree stage and every stage after it. ``runs/route-6.png`` shows the
+routed database before the ECO, made with the picture command of ``flow/final.tcl`` (power nets hidden).
 
 Clock tree and global route
 ---------------------------
@@ -46,8 +47,8 @@ off the leaf across two macros.
 Memory clocks
 -------------
 
-Three of the four early banks (2, 3 and 5, 16.6 to 23.9 ps early at SS) are what the timing ECO's flavour trim
-mends: a slower flavour of the memory's own clock buffer. Bank 4 is 22.4 ps late at SS and 21.3 ps late at FF, with
+Three of the four misses at SS are early (banks 2, 3 and 5, 16.6 to 23.9 ps), which the timing ECO's flavour trim
+mends with a slower flavour of the memory's own clock buffer. The fourth, bank 4, is 22.4 ps late at SS and 21.3 ps late at FF, with
 its buffer ``memory_clock_5`` already at the fastest flavour, and so is out of the trim's reach. The buffer stands at
 x = 159 um beside its bank, and the tree stage hung it on ``clknet_leaf_1_core_clock``, whose driver stands at
 x = 79 um, 86 um away (the net has 93 um of routed wire). Its upstream buffers are all at the fastest flavour as
@@ -63,7 +64,7 @@ The detailed router does not route two nets alone on a routed database: it took 
 and then went over the whole block, reusing the existing wires, and its first pass ended with 336 violations after
 57 min at 4 threads. The first repair pass ran at 7.5 min for each tenth, so the trial was stopped. At the 12
 threads of the flow the whole move would take about 45 min, and with the final stage, sign-off and the views after
-it, more than this run's time allowed. Bank 4's miss therefore stands in this run (see the clock check below).
+it, more than this run's time allowed. Bank 4's miss therefore stands in this run (see the clock check above).
 
 Timing ECO
 ----------

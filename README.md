@@ -10,7 +10,7 @@ ASAP7 block (`hawaiite_bgd`) with 16 SRAM macros.
 
 The picture shows the final database of run `release-1.0b`, with power nets hidden: the eight fragment banks along the
 south edge as four facing pairs, the static-chain pair and the descriptor and context macros in the northwest, and
-the northeast keep-out. The buses cross the bank row on M6 (light blue). The routed database of run `route-5`, before its timing ECO, is in `runs/route-5.png`. The placed design of release 1.0 is in `runs/place.png`.
+the northeast keep-out. The buses cross the bank row on M6 (light blue). The routed databases of runs `route-5` and `route-6`, before their timing ECOs, are in `runs/route-5.png` and `runs/route-6.png`. The placed design of release 1.0 is in `runs/place.png`.
 
 **Status.** The design is not signed off. The current RTL with the flow of commit 4a94c70 (the late restart that
 passes open fragments of design review S5a, and the bank registers placed beside their banks) was built in run
@@ -25,8 +25,8 @@ schedule of bank 4's memory clock (22.4 ps late at SS, 21.3 ps at FF), whose buf
 Route-6's timing ECO was stopped unfinished after 2 h 13 min, in the clock arrival measurement of its scan clock
 trim, so route-6 has no final database, sign-off or views. A diagnostic probe reads the
 clock slew of route-5 at 35.7 ps at worst, so the capture leaves' slew miss is gone there. Route-5's ECO was stopped
-unfinished too, so neither run has been signed off, and the picture above and the routed and sign-off rows of the table still come from run `release-1.0b` (`runs/release-1.0b.rst`), whose RTL
-predates the late restart change. That run passes every sign-off check but one: clock slew at 8 clock pins on four
+unfinished too, so neither run has been signed off, and the picture above and the routed and sign-off rows of the
+table still come from run `release-1.0b` (`runs/release-1.0b.rst`), whose RTL predates the late restart change. That run passes every sign-off check but one: clock slew at 8 clock pins on four
 leaves of the egress capture trees (103.2 ps at TT against 60 ps), which stays open in `signoff/pending` with its
 attempts. Its capture registers of one gated clock sat in two columns 40 um apart, the split that route-5's
 placement removes. In release-1.0b setup and hold pass in both modes at every corner (+9.6 ps setup at SS, +0.6 ps
