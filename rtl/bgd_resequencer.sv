@@ -550,12 +550,18 @@ module bgd_resequencer (
   end
 
   // Acceptance check. The lookup sees the bitmap of two cycles ago, so sets from the last three grants are
-  // compared directly, as are the slots that packers hold.
+  // compared directly, as are the slots that packers hold. A slot held only by a passed fragment is busy: that
+  // fragment gives it up within two cycles, so the first line gets no answer and is checked again.
   logic [3:0] behind;
   logic [3:0] ahead;
   logic [3:0] taken;
+  logic [3:0] busy;
   logic [3:0] acceptable;
   logic [3:0] beaten;
+  logic [3:0] desc_passing;
+
+  // A descriptor register carries the mark from its first cycle, before desc_passed has taken it in
+  assign desc_passing = (desc_new & (open_passed | passed_now)) | (~desc_new & desc_passed);
 
   always_comb begin
     for (int writer = 0; writer < 4; writer++) begin
@@ -566,11 +572,20 @@ module bgd_resequencer (
       ahead[writer]  = beyond_window(frag_seq[writer], oldest);
 
       taken[writer] = lookup_bit[writer];
+      busy[writer]  = 1'b0;
       for (int other = 0; other < 4; other++) begin
-        if (other != writer && open_hold[other] && frag_seq[other][8:0] == slot)
-          taken[writer] = 1'b1;
-        if (desc_hold[other] && desc_seq[other][8:0] == slot)
-          taken[writer] = 1'b1;
+        if (other != writer && open_hold[other] && frag_seq[other][8:0] == slot) begin
+          if (open_drop[other])
+            busy[writer] = 1'b1;
+          else
+            taken[writer] = 1'b1;
+        end
+        if (desc_hold[other] && desc_seq[other][8:0] == slot) begin
+          if (desc_passing[other])
+            busy[writer] = 1'b1;
+          else
+            taken[writer] = 1'b1;
+        end
       end
       for (int stage = 0; stage < 3; stage++) begin
         for (int macro = 0; macro < 2; macro++) begin
@@ -579,7 +594,7 @@ module bgd_resequencer (
         end
       end
 
-      acceptable[writer] = check_req[writer] && !behind[writer] && !ahead[writer] && !taken[writer];
+      acceptable[writer] = check_req[writer] && !behind[writer] && !ahead[writer] && !taken[writer] && !busy[writer];
     end
 
     // Two first lines for one slot in one cycle: the lower carrier wins
@@ -593,7 +608,7 @@ module bgd_resequencer (
   end
 
   assign check_late      = {4{cfg_enable && !restart_q}} & check_req & behind & ~({4{late_quiet}} & far_behind);
-  assign check_duplicate = {4{cfg_enable && !restart_q}} & check_req & ~behind & ~ahead & (taken | beaten);
+  assign check_duplicate = {4{cfg_enable && !restart_q}} & check_req & ~behind & ~ahead & (taken | (beaten & ~busy));
   assign check_accept    = {4{cfg_enable && !restart_q}} & acceptable & ~beaten;
   assign waiting         = {4{cfg_enable}} & check_req & ~behind & ahead;
 
