@@ -378,7 +378,7 @@ dict set entries register_tree [list [$register_root findITerm A] [registers_bel
 proc latest_arrivals {entries} {
   set latest {}
   dict for {name entry} $entries {
-    dict set latest $name [lindex [summary_ps [lmap pin [lindex $entry 1] {core_clock_arrival_ps $pin slow}]] 1]
+    dict set latest $name [lindex [summary_ps [core_clock_arrivals_ps [lindex $entry 1] slow]] 1]
   }
   return $latest
 }
@@ -413,7 +413,7 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts [format "Tree balance: %d buffers, latest registers %.1f to %.1f ps at slow" $balance_cells \
   [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
-lassign [summary_ps [lmap pin $register_pins {core_clock_arrival_ps $pin slow}]] earliest latest register_mean
+lassign [summary_ps [core_clock_arrivals_ps $register_pins slow]] earliest latest register_mean
 puts [format "Registers at slow before the memories: %d sinks, %.1f to %.1f ps, mean %.1f ps" \
   [llength $register_pins] $earliest $latest $register_mean]
 
@@ -493,7 +493,9 @@ global_connect
 
 # Trials
 # The first pick takes 0.1 ps/um of wire to the buffer input; later rounds correct each memory by its
-# measured miss. Every round moves all memories together, since each costs a full arrival update.
+# measured miss. Every round moves all memories together, since each costs a full arrival update. Of the nets
+# whose estimate lies within the window, the nearest is taken, because placement estimates miss the routed
+# delay of a long wire. In route-6 an 86 um wire picked 0.1 ps from the schedule came out 22 ps late.
 set estimates {}
 dict for {memory entry} $memory_buffers {
   lassign $entry buffer x y
@@ -503,7 +505,7 @@ dict for {memory entry} $memory_buffers {
     lassign $location driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     if {$distance > $::env(MEMORY_CLOCK_REACH)} continue
-    lappend near [list [expr {$arrival + 0.1 * $distance}] $net]
+    lappend near [list [expr {$arrival + 0.1 * $distance}] $net $distance]
   }
   if {![llength $near]} { error "no free-running tree net within $::env(MEMORY_CLOCK_REACH) um of [$memory getName]" }
   dict set estimates $memory $near
@@ -518,8 +520,13 @@ set open [dict keys $memory_buffers]
 for {set round 0} {$round < $::env(MEMORY_CLOCK_TRIALS) && [llength $open]} {incr round} {
   foreach memory $open {
     set goal [dict get $wanted $memory]
-    set pick [lindex [lsort -real -index 0 [lmap entry [dict get $estimates $memory] \
-      {list [expr {abs([lindex $entry 0] - $goal)}] [lindex $entry 1] [lindex $entry 0]}]] 0]
+    set ranked [lsort -real -index 0 [lmap entry [dict get $estimates $memory] \
+      {list [expr {abs([lindex $entry 0] - $goal)}] [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]}]]
+    set pick [lindex $ranked 0]
+    foreach entry $ranked {
+      if {[lindex $entry 0] > $::env(MEMORY_CLOCK_WINDOW_PS)} break
+      if {[lindex $entry 3] < [lindex $pick 3]} { set pick $entry }
+    }
     set input [[lindex [dict get $memory_buffers $memory] 0] findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect [lindex $pick 1]
@@ -689,7 +696,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   foreach {clock_port label} {core_clk core hclk host bb_clk baseband} {
     set pins [expr {$clock_port eq "core_clk" ? $register_pins : [all_registers -clock $clock_port -clock_pins]}]
-    set values [lmap pin $pins {core_clock_arrival_ps $pin $corner scan_probe}]
+    set values [core_clock_arrivals_ps $pins $corner scan_probe]
     lassign [summary_ps [lsearch -all -inline -not $values {}]] earliest latest mean
     puts [format "Shift at %s: %s registers %.1f to %.1f ps, mean %.1f ps" $corner $label $earliest $latest $mean]
   }
@@ -726,7 +733,7 @@ report_checks -path_delay min -corner fast -group_count 1 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 foreach corner {slow fast} {
-  lassign [summary_ps [lmap pin $register_pins {core_clock_arrival_ps $pin $corner}]] earliest latest mean
+  lassign [summary_ps [core_clock_arrivals_ps $register_pins $corner]] earliest latest mean
   puts [format "core_clk registers at %s: %d sinks, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     $corner [llength $register_pins] $earliest $latest $mean [expr {$latest - $earliest}]]
   foreach iterm $memory_clock_pins {

@@ -56,7 +56,7 @@ proc worst_schedule_miss {pins nominal} {
   return $worst
 }
 
-set nominal [lindex [summary_ps [lmap pin [core_clock_register_pins] {core_clock_arrival_ps $pin slow}]] 2]
+set nominal [lindex [summary_ps [core_clock_arrivals_ps [core_clock_register_pins] slow]] 2]
 dict for {buffer pins} [memory_schedule] {
   set miss [worst_schedule_miss $pins $nominal]
   if {abs($miss) <= $::env(ECO_MEMORY_WINDOW_PS)} continue

@@ -48,11 +48,7 @@ proc scan_chain {clock_port} {
 proc scan_probe_mean {pins} {
   set means {}
   foreach corner {slow fast} {
-    set values {}
-    foreach pin $pins {
-      set arrival [core_clock_arrival_ps $pin $corner scan_probe]
-      if {$arrival ne ""} { lappend values $arrival }
-    }
+    set values [lsearch -all -inline -not [core_clock_arrivals_ps $pins $corner scan_probe] {}]
     if {[llength $values] != [llength $pins]} { error "scan_probe reaches [llength $values] of [llength $pins] pins" }
     lappend means [lindex [summary_ps $values] 2]
   }
@@ -110,10 +106,10 @@ proc trim_scan_chains {core_pins} {
       $clock_port [llength $cells] $swaps $before $mean $core_mean]
   }
   foreach corner {slow fast} {
-    set core [lindex [summary_ps [lmap pin $core_pins {core_clock_arrival_ps $pin $corner scan_probe}]] 2]
+    set core [lindex [summary_ps [core_clock_arrivals_ps $core_pins $corner scan_probe]] 2]
     foreach clock_port {hclk bb_clk} {
-      set tree [lindex [summary_ps [lmap pin [all_registers -clock $clock_port -clock_pins] \
-        {core_clock_arrival_ps $pin $corner scan_probe}]] 2]
+      set tree [lindex [summary_ps [core_clock_arrivals_ps \
+        [all_registers -clock $clock_port -clock_pins] $corner scan_probe]] 2]
       puts [format "Scan clock at %s: %s registers %.1f ps, core_clk registers %.1f ps" $corner $clock_port $tree $core]
     }
   }

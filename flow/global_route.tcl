@@ -29,7 +29,7 @@ source flow/clock_arrival.tcl
 set register_pins [core_clock_register_pins]
 proc report_clock_spread {label} {
   foreach corner {slow fast} {
-    lassign [summary_ps [lmap pin $::register_pins {core_clock_arrival_ps $pin $corner}]] earliest latest mean
+    lassign [summary_ps [core_clock_arrivals_ps $::register_pins $corner]] earliest latest mean
     puts [format "%s, core_clk registers at %s: %.1f to %.1f ps, mean %.1f ps" $label $corner $earliest $latest $mean]
   }
 }

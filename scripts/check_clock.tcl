@@ -120,9 +120,9 @@ if {!$memories} { stop sinks "no memory in the database" }
 
 set arrival {}
 set missing {}
-foreach pin [concat $register_pins $memory_pins] {
+set sinks [concat $register_pins $memory_pins]
+foreach pin $sinks time [core_clock_arrivals_ps $sinks $corner] {
   set name [get_full_name $pin]
-  set time [core_clock_arrival_ps $pin $corner]
   if {$time eq ""} {
     lappend missing $name
   } else {

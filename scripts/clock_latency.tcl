@@ -50,9 +50,11 @@ set clocks [expr {$mode eq "func" ? {core_clk bb_clk hclk} : {scan_clk}}]
 foreach clock $clocks {
   set times {}
   set untimed 0
+  set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    set time [core_clock_arrival_ps $pin $corner $clock]
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend pins $pin }
+  }
+  foreach time [core_clock_arrivals_ps $pins $corner $clock] {
     if {$time eq ""} {
       incr untimed
     } else {
