@@ -143,14 +143,22 @@ Fragments that are not accepted are dropped and counted, each under one cause, i
        fragment is still open or waits for its descriptor write (however far the pointer has moved since), or a
        late restart finds the fragment open
    * - duplicate
-     - The presence bit of slot ``seq[8:0]`` is set, or another carrier's open fragment or any carrier's descriptor
-       register holds that slot, at the fragment's first line
+     - At the fragment's first line, the presence bit of slot ``seq[8:0]`` is set, or another carrier's open
+       fragment or any carrier's descriptor register holds that slot and has not been passed
 
 A drop is counted when the fragment's last beat reaches the core, also for a fragment refused at its first line.
 
 ``seq`` is compared in 16-bit serial arithmetic: ``seq`` is behind ``x`` when ``(seq - x) mod 65536 >= 32768``. A
 fragment that is not behind ``expected`` but has ``(seq - oldest) mod 65536 >= 512`` is ahead of the window. It is
 neither accepted nor dropped: it waits, its carrier's FIFO fills and ``carN_ready`` falls.
+
+A first line also waits while its slot is held only by passed fragments. A fragment is passed when a skip moves
+``expected`` over its number while it is open, or when a late restart finds it open (section Release and loss), and it
+stays passed if it completes afterwards. It is dropped as late and gives up its slot without being released, and the
+waiting first line is accepted once the slot is free. For example, with fragment ``E`` open on carrier 1 and
+``E + 512`` waiting ahead of the window on carrier 0, a window overrun skip over ``E`` brings ``E + 512`` into the
+window while ``E`` still holds the slot. ``E + 512`` waits until carrier 1 has discarded the rest of ``E``, and is
+then accepted and released in its turn.
 
 When two carriers deliver the same ``seq``, the one whose first line is written first is accepted and the other is a
 duplicate. If both first lines meet in one cycle, the lower carrier number wins.

@@ -15,6 +15,7 @@ BROKEN := \
   slot_protocol.PASSED_FLAG \
   slot_protocol.DESCRIPTOR_ARBITER \
   slot_protocol.RESTART_PASSES_OPEN \
+  slot_protocol.BUSY_SLOT \
   context_pipeline.HELD_BYPASS \
   context_pipeline.HOST_SLOT \
   context_pipeline.WRITE_ENABLE_ONLY
@@ -27,6 +28,7 @@ expect.slot_protocol.OVERRUN_LIMIT       := fragment ahead of the window passed
 expect.slot_protocol.PASSED_FLAG         := presence bit set for a passed fragment
 expect.slot_protocol.DESCRIPTOR_ARBITER  := descriptor read collided with a write
 expect.slot_protocol.RESTART_PASSES_OPEN := descriptor belongs to another fragment
+expect.slot_protocol.BUSY_SLOT           := fragment dropped as a duplicate of a passed fragment
 expect.context_pipeline.HELD_BYPASS      := context read returns an unknown word
 expect.context_pipeline.HOST_SLOT        := register file holds the latest context
 expect.context_pipeline.WRITE_ENABLE_ONLY := context read misses the latest update

@@ -18,6 +18,7 @@ const
   PASSED_FLAG: true;
   DESCRIPTOR_ARBITER: true;
   RESTART_PASSES_OPEN: true;
+  BUSY_SLOT: true;
 
 type
   carrier_t: scalarset(CARRIERS);
@@ -107,6 +108,20 @@ function holds(c: carrier_t; s: slot_t): boolean;
 begin
   return (packer[c].phase = writing & slot_of(packer[c].seq) = s)
        | (packer[c].hold != empty & slot_of(packer[c].hold_seq) = s);
+end;
+
+-- Holders that give up their slot without a presence bit
+function holds_passed(c: carrier_t; s: slot_t): boolean;
+begin
+  return (packer[c].phase = writing & packer[c].passed & slot_of(packer[c].seq) = s)
+       | (packer[c].hold = pending & packer[c].hold_passed & slot_of(packer[c].hold_seq) = s);
+end;
+
+function busy(s: slot_t): boolean;
+begin
+  return !present[s]
+       & (exists d: carrier_t do holds(d, s) endexists)
+       & forall d: carrier_t do holds(d, s) -> holds_passed(d, s) endforall;
 end;
 
 -- The fragment at expected is complete in a descriptor register or its
@@ -209,8 +224,11 @@ end;
 
 ruleset c: carrier_t do
 
+  -- A first line whose slot only a passed holder keeps gets no answer and
+  -- waits, because that holder frees the slot without setting its bit.
   rule "first line"
     packer[c].phase = waiting & !ahead_of_window(c)
+    & !(BUSY_SLOT & !behind(packer[c].seq, expected) & busy(slot_of(packer[c].seq)))
   ==>
   var s: slot_t;
   begin
@@ -219,6 +237,7 @@ ruleset c: carrier_t do
       packer[c].phase := idle;
       undefine packer[c].seq;
     elsif present[s] | exists d: carrier_t do holds(d, s) endexists then
+      assert !busy(s) "fragment dropped as a duplicate of a passed fragment";
       packer[c].phase := idle;
       undefine packer[c].seq;
     else

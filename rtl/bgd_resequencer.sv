@@ -551,7 +551,7 @@ module bgd_resequencer (
 
   // Acceptance check. The lookup sees the bitmap of two cycles ago, so sets from the last three grants are
   // compared directly, as are the slots that packers hold. A slot held only by a passed fragment is busy: that
-  // fragment gives it up within two cycles, so the first line gets no answer and is checked again.
+  // fragment gives it up without a presence bit, so the first line gets no answer and is checked again.
   logic [3:0] behind;
   logic [3:0] ahead;
   logic [3:0] taken;
