@@ -130,6 +130,11 @@ export FILL_CELLS             := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILL
 # the global-route estimate to the extracted one, and 189 pins broke the slew limit once routed.
 export GR_SETUP_MARGIN_PS     := 30
 export GR_SLEW_MARGIN         := 20
+# The repair's own slew estimate reads long nets low. In route-6 the second design repair found 68 pins to
+# mend where the global-route parasitics put 1,729 over the limit, and 21 pins stayed over it, up to 356 ps on
+# one 21-load scan enable net of about 100 um that the repair, aiming 20% low, had left alone. Routed, 13 pins
+# stayed over it. The second repair therefore aims 40% below the limit.
+export GR_FINAL_SLEW_MARGIN   := 40
 # Nets longer than this get repeaters at the tree and global-route repairs. At 50 um a trial buffered 2,400
 # nets at the tree stage and lost 137 ps of setup at global route.
 export MAX_WIRE_UM            := 100

@@ -76,7 +76,7 @@ puts "Slew and capacitance misses after legalization: [sta::max_slew_violation_c
  [sta::max_capacitance_violation_count]"
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   global_route -start_incremental
-  repair_design -slew_margin $::env(GR_SLEW_MARGIN) -cap_margin $::env(GR_SLEW_MARGIN)
+  repair_design -slew_margin $::env(GR_FINAL_SLEW_MARGIN) -cap_margin $::env(GR_SLEW_MARGIN)
   repair_hold
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_slew.rpt -allow_congestion
