@@ -475,7 +475,7 @@ xprop-bad: | $(LIBERTY)
 BENCH_BAD_DIR   ?= build/bench_bad
 BENCH_BAD_CASES := reset_gate_egress reset_gate_carrier reset_gate_ahb reset_flush_wait reset_take_split \
                    reset_host_sync carrier_ready_throttled timeout_bit5 spacing_stuck ack_sync_short \
-                   ahb_reset_request_okay ahb_reset_ack_okay restart_waits_open
+                   ahb_reset_request_okay ahb_reset_ack_okay restart_waits_open passed_slot_waits
 
 bench-bad: $(BENCH_BAD_CASES:%=bench-bad-%)
 	@echo "every planted fault was detected"
@@ -498,6 +498,8 @@ bench-bad-ahb_reset_request_okay bench-bad-ahb_reset_ack_okay: \
 bench-bad-ahb_reset_request_okay bench-bad-ahb_reset_ack_okay: BENCH_BAD_TEST := reset_sweep
 bench-bad-restart_waits_open:      BENCH_BAD_SAYS := ERROR restart behind an open fragment: .* dropped late
 bench-bad-restart_waits_open:      BENCH_BAD_TEST := restart_open
+bench-bad-passed_slot_waits:       BENCH_BAD_SAYS := ERROR overrun beside an open fragment: .* was not delivered
+bench-bad-passed_slot_waits:       BENCH_BAD_TEST := overrun_slot
 
 bench-bad-%:
 	@rm -rf $(BENCH_BAD_DIR)/$* && mkdir -p $(BENCH_BAD_DIR)/$* && cp -r rtl $(BENCH_BAD_DIR)/$*

@@ -215,6 +215,20 @@ the design as built, and the specification now states the rule for each.
        in the next one, as a skip marks it, so its packer discards the rest and counts it as late.
      - ``restart_open`` (at most the limit plus three late, the rest delivered in order); ``make bench-bad`` case
        ``restart_waits_open``; the slot model's broken run without the mark
+   * - S5b
+     - Carrier 1 stops three beats into fragment ``E`` while ``E + 512`` waits ahead of the window on carrier 0. The
+       overrun skip over ``E`` brought ``E + 512`` into the window in the cycle in which ``E`` was marked. ``E``
+       still held the slot, so ``E + 512`` was dropped as a duplicate and never delivered. After a late restart at
+       ``R`` with ``R[8:0] = E[8:0]``, an open ``E`` that completed in the marking cycle held the slot in its holding
+       register, and ``R`` was dropped as a duplicate in the same way.
+     - serious
+     - A slot held only by passed fragments (an open fragment marked in this cycle or earlier, or a holding register
+       that carries the mark) is busy rather than taken. The first line gets no answer, is checked again in the next
+       cycle and is accepted once the slot is free.
+     - ``overrun_slot`` and ``restart_slot`` (each requires the fragment delivered, no duplicate and the passed
+       fragment late); ``make bench-bad`` case ``passed_slot_waits``; the slot model's broken run without the busy
+       slot. Not tested: a skipped ``E`` that completes in the skip or marking cycle, which the testbench's model
+       cannot predict
 
 A review of the landed design against the requirements found six more cases. The first changes the architecture at
 the ports, and its change was reviewed again on its own (R1a and later rows).

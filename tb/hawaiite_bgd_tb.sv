@@ -1718,6 +1718,10 @@ module hawaiite_bgd_tb;
     // the same long fade with a carrier stopped in mid-fragment, from a new BASE
     host_write(ADDR_CTRL, 0);
     test_restart_open();
+
+    // the restart passes an open fragment that completes as the restarting first line is checked
+    host_write(ADDR_CTRL, 0);
+    test_restart_slot();
   endtask
 
   // A carrier that stops in mid-fragment must not keep the late restart from picking the traffic up
@@ -1789,6 +1793,75 @@ module hawaiite_bgd_tb;
     quiesce("restart behind an open fragment");
     if (delivered.exists(stalled.id))
       fail("restart behind an open fragment: the stalled fragment was delivered");
+  endtask
+
+  // Carrier 0 starts this many bb_clk edges after carrier 3 in the restart sweep
+  localparam int RESTART_SLOT_LEAD = 100;
+
+  // A late restart into the slot of an open fragment that completes around the marking cycle
+  task automatic test_restart_slot();
+    bgd_frame open_fragment;
+    bgd_frame frames[$];
+    bit [15:0] base;
+    bit [31:0] late_before;
+    bit [31:0] late_after;
+    bit [31:0] duplicate_before;
+    bit [31:0] duplicate_after;
+    real start;
+    int offset;
+    int delivered_count;
+
+    use_flows(4);
+    bring_up(16'(rng.next()), 16'd1000);
+    set_timeout(16'd1000, 2);
+    delivered_count = 0;
+
+    // The last beat of the open fragment follows the second beat of the restarting one by 1 to 3 bb_clk edges,
+    // so it completes in the restart cycle, in the marking cycle or while still open. One edge earlier it would
+    // complete ahead of the restart and hold it off.
+    for (int trial = 0; trial < 9; trial++) begin
+      offset = 1 + trial % 3;
+      base = model.expected;
+      host_value(ADDR_LATE, late_before);
+      host_value(ADDR_DUPLICATE, duplicate_before);
+
+      // two far-behind fragments reach the late limit, then base + 39936, in the slot of base, restarts
+      frames.delete();
+      frames.push_back(new_frame(base + 16'd39934, active_flows[0], 32));
+      frames.push_back(new_frame(base + 16'd39935, active_flows[1], 32));
+      for (int i = 0; i < 4; i++)
+        frames.push_back(new_frame(base + 16'd39936 + 16'(i), active_flows[i], 32));
+
+      // carrier 3 opens base with three of its eight beats
+      open_fragment = new_frame(base, active_flows[3], 64);
+      open_fragment.gaps[3] = RESTART_SLOT_LEAD + 2 + offset;
+      @(posedge bb_clk);
+      start = $realtime + BB_PERIOD / 2.0;
+      send(open_fragment, 3, start);
+      foreach (frames[i])
+        send(frames[i], 0, start + RESTART_SLOT_LEAD * BB_PERIOD);
+      wait_sent();
+      quiesce("restart beside a completing fragment");
+
+      host_value(ADDR_LATE, late_after);
+      host_value(ADDR_DUPLICATE, duplicate_after);
+      if (delivered.exists(frames[2].id))
+        delivered_count++;
+      else
+        fail($sformatf("restart beside a completing fragment: %04x in the slot of %04x was not delivered (offset %0d)",
+                       frames[2].seq, base, offset));
+      for (int i = 3; i < 6; i++)
+        if (!delivered.exists(frames[i].id))
+          fail($sformatf("restart beside a completing fragment: %04x after the restart was not delivered",
+                         frames[i].seq));
+      if (delivered.exists(open_fragment.id))
+        fail($sformatf("restart beside a completing fragment: the passed %04x was delivered", base));
+      if (duplicate_after != duplicate_before || late_after - late_before != 3)
+        fail($sformatf("restart beside a completing fragment: CNT_DUPLICATE +%0d and CNT_LATE +%0d, expected +0 and +3",
+                       duplicate_after - duplicate_before, late_after - late_before));
+    end
+    $display("FIGURE restart_slot_delivered %0d", delivered_count);
+    set_timeout(16'd1000, 16);
   endtask
 
   task automatic test_overrun();
@@ -2003,6 +2076,56 @@ module hawaiite_bgd_tb;
     quiesce("window entered on a read");
     if (!delivered.exists(open_fragment.id))
       fail("fragment 1001 was lost when 11FF entered the window with nothing held");
+
+    // the skip passes an open fragment while the next one for its slot waits, from a new BASE
+    host_write(ADDR_CTRL, 0);
+    test_overrun_slot();
+  endtask
+
+  // A fragment waiting one window ahead of an open fragment takes that slot once the overrun skip passes it
+  task automatic test_overrun_slot();
+    bgd_frame open_fragment;
+    bgd_frame waiting_fragment;
+    bit [15:0] base;
+    bit [31:0] late_before;
+    bit [31:0] late_after;
+    bit [31:0] duplicate_before;
+    bit [31:0] duplicate_after;
+
+    use_flows(4);
+    base = 16'(rng.next());
+    bring_up(base, 16'd20);
+
+    // carrier 1 opens base with three of its eight beats and stalls
+    open_fragment = new_frame(base, active_flows[1], 64);
+    open_fragment.gaps[3] = 600;
+    send(open_fragment, 1);
+    while (beat_index[1] < 3)
+      @(posedge bb_clk);
+    host_value(ADDR_LATE, late_before);
+    host_value(ADDR_DUPLICATE, duplicate_before);
+    #200.0;
+
+    // base + 512 waits ahead of the window until the timeout skips base, then is checked in the marking cycle
+    model.waiting_timeouts = 1;
+    waiting_fragment = new_frame(base + 16'd512, active_flows[0], 32);
+    send(waiting_fragment, 0);
+    wait_sent();
+    model.waiting_timeouts = 0;
+    expire_timeouts();
+    quiesce("overrun beside an open fragment");
+
+    host_value(ADDR_LATE, late_after);
+    host_value(ADDR_DUPLICATE, duplicate_after);
+    $display("FIGURE overrun_slot_delivered %0d", delivered.exists(waiting_fragment.id));
+    if (!delivered.exists(waiting_fragment.id))
+      fail($sformatf("overrun beside an open fragment: %04x in the slot of the passed %04x was not delivered",
+                     waiting_fragment.seq, base));
+    if (delivered.exists(open_fragment.id))
+      fail($sformatf("overrun beside an open fragment: the passed %04x was delivered", base));
+    if (duplicate_after != duplicate_before || late_after - late_before != 1)
+      fail($sformatf("overrun beside an open fragment: CNT_DUPLICATE +%0d and CNT_LATE +%0d, expected +0 and +1",
+                     duplicate_after - duplicate_before, late_after - late_before));
   endtask
 
   task automatic test_errors();
@@ -2857,7 +2980,9 @@ module hawaiite_bgd_tb;
       "reorder": test_reorder();
       "loss": test_loss();
       "restart_open": test_restart_open();
+      "restart_slot": test_restart_slot();
       "overrun": test_overrun();
+      "overrun_slot": test_overrun_slot();
       "errors": test_errors();
       "stalls": test_stalls();
       "host": test_host();

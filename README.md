@@ -107,8 +107,9 @@ its constraint and floorplan checks, `signoff run --early` on the placed databas
 Sign-off's bench runs start from all zeros, except `resets`, `reset_sweep` and `random`, which start from a random
 state (`+verilator+rand+reset+2`, seeds 5, 6 and 7) with every reset at its minimum length. `make bench-bad` shows
 each reset gate's check, the workload's rate check, the register wait, the timeout and spacing of a skipped gap, the
-ERROR ending of a register write cut by a core reset and the late restart behind a fragment left open
-(`restart_open`) failing on patched RTL copies (tests/cases/), outside CI.
+ERROR ending of a register write cut by a core reset, the late restart behind a fragment left open
+(`restart_open`) and the wait of a first line for a slot that only a passed fragment holds (`overrun_slot`) failing
+on patched RTL copies (tests/cases/), outside CI.
 
 ## Layout of the repository
 
