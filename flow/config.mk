@@ -98,11 +98,8 @@ export CLOCK_BALANCE_BUFFER_PS := 18
 export SCAN_DELAY_CELL        := BUFx2_ASAP7_75t_L
 export SCAN_DELAY_CELL_PS     := 15
 export CLOCK_SCHEDULE         := constraints/core_clk_schedule.txt
-# The memory clock buffers start as LVT, so that the trim after routing can make each one faster or slower.
-# In route-6 an SLVT buffer came out 22 ps late with no faster flavour left. The delay is an estimate that the
-# trial rounds correct.
-export MEMORY_CLOCK_BUFFER    := BUFx12f_ASAP7_75t_L
-export MEMORY_CLOCK_BUFFER_PS := 25
+export MEMORY_CLOCK_BUFFER    := BUFx12f_ASAP7_75t_SL
+export MEMORY_CLOCK_BUFFER_PS := 20
 export MEMORY_CLOCK_WINDOW_PS := 6
 export MEMORY_CLOCK_REACH     := 120
 export MEMORY_CLOCK_TRIALS    := 6

@@ -493,9 +493,7 @@ global_connect
 
 # Trials
 # The first pick takes 0.1 ps/um of wire to the buffer input; later rounds correct each memory by its
-# measured miss. Every round moves all memories together, since each costs a full arrival update. Of the nets
-# whose estimate lies within the window, the nearest is taken, because placement estimates miss the routed
-# delay of a long wire. In route-6 an 86 um wire picked 0.1 ps from the schedule came out 22 ps late.
+# measured miss. Every round moves all memories together, since each costs a full arrival update.
 set estimates {}
 dict for {memory entry} $memory_buffers {
   lassign $entry buffer x y
@@ -505,7 +503,7 @@ dict for {memory entry} $memory_buffers {
     lassign $location driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     if {$distance > $::env(MEMORY_CLOCK_REACH)} continue
-    lappend near [list [expr {$arrival + 0.1 * $distance}] $net $distance]
+    lappend near [list [expr {$arrival + 0.1 * $distance}] $net]
   }
   if {![llength $near]} { error "no free-running tree net within $::env(MEMORY_CLOCK_REACH) um of [$memory getName]" }
   dict set estimates $memory $near
@@ -520,13 +518,8 @@ set open [dict keys $memory_buffers]
 for {set round 0} {$round < $::env(MEMORY_CLOCK_TRIALS) && [llength $open]} {incr round} {
   foreach memory $open {
     set goal [dict get $wanted $memory]
-    set ranked [lsort -real -index 0 [lmap entry [dict get $estimates $memory] \
-      {list [expr {abs([lindex $entry 0] - $goal)}] [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]}]]
-    set pick [lindex $ranked 0]
-    foreach entry $ranked {
-      if {[lindex $entry 0] > $::env(MEMORY_CLOCK_WINDOW_PS)} break
-      if {[lindex $entry 3] < [lindex $pick 3]} { set pick $entry }
-    }
+    set pick [lindex [lsort -real -index 0 [lmap entry [dict get $estimates $memory] \
+      {list [expr {abs([lindex $entry 0] - $goal)}] [lindex $entry 1] [lindex $entry 0]}]] 0]
     set input [[lindex [dict get $memory_buffers $memory] 0] findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect [lindex $pick 1]
