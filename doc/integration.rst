@@ -2,13 +2,14 @@ Hawaiite-BGD integration notes
 ==============================
 
 ``hawaiite_bgd`` is one flat ASAP7 block with 16 SRAM macros, closed at 1.0625 GHz on ``core_clk``. These notes give
-what the chip needs in order to place, power, clock and time it. Every figure comes from run ``release-1.0b``, a
-clean build from an empty build folder whose last stages ran at commit ``2b336fa``, and its final database. That run
-is not signed off, because the clock slew limit is still missed at four clock leaves (see the last section). The
-RTL on main mends the late restart (*Hawaiite-BGD design review*, item S5a) and its flow places the bank registers
-beside their banks. Runs ``route-5`` and ``route-6`` of that RTL have not reached sign-off, so these notes describe release
-1.0. The ports, clocks, resets and constraints are the same for both, while the pin positions, the scan chain
-lengths and every measured figure below are those of release 1.0. The behaviour at the ports
+what the chip needs in order to place, power, clock and time it. The figures below come from run ``release-1.0b``, a
+clean build from an empty build folder whose last stages ran at commit ``2b336fa``, and its final database, unless a
+section names run ``route-7``. Run ``route-7`` is a clean build of the current RTL, which mends the late restart and
+the wait for a slot held by a passed fragment (*Hawaiite-BGD design review*, items S5a and S5b), with the flow of
+commit ``88ca301``. It reached a final database, sign-off and the views, but it is not signed off (see the last
+section). The ports, clocks, resets, constraints and pin positions are the same in both runs, and the pin table and
+the skew schedule table are generated from ``route-7``. The scan chain lengths and the other measured figures are
+those of release 1.0 unless stated. The behaviour at the ports
 is given in the *Hawaiite-BGD interface*.
 
 Views
@@ -318,9 +319,16 @@ assumed rather than taken from the macros, so the power and the IR drop are esti
 Sign-off and what was not run
 -----------------------------
 
-Sign-off of run ``release-1.0b`` passed every check except the clock slew limit below, which stands as the project's
-open item. Electrical passed when it was run again on the same database once its stale open item was taken out of
-the sign-off configuration. The views were made from this database.
+Sign-off of run ``route-7``, the current RTL, passes every check but one. Shift-mode hold misses at one endpoint,
+``scan_in[7]`` to ``bank_wdata[413]`` (-18.6 ps at FF, -5.5 ps at SS). Its clock slew reads 23.7 ps at TT against
+the limit of 60 ps. The project's own clock check fails on ``route-7`` at SS on skew (84.9 ps among the unscheduled
+sinks, limit 80 ps) and on four memory clocks up to 23.2 ps late against the schedule (limit 15 ps). The
+latencies of the skew schedule table are that run's. Both items stand in ``signoff/pending``, and the run's record
+gives the figures of each check.
+
+Sign-off of run ``release-1.0b`` passed every check except the clock slew limit below. Electrical passed when it
+was run again on the same database once its stale open item was taken out of the sign-off configuration. The views
+of release 1.0 were made from this database.
 
 .. list-table::
    :header-rows: 1

@@ -169,6 +169,17 @@ stage reached. Area is standard-cell area without taps and fill.
      - 0 (router); sign-off not run
      - 60,553 placed (no taps or fill)
      - not recorded
+   * - ``route-7``
+     - commit 5ad1f87 (busy slot for passed holders), flow of 88ca301 (arrival reads by list, second slew repair at
+       40%)
+     - final database, sign-off and views
+     - +2.7 (sign-off, func at SS); +18.8 at global route
+     - 0
+     - +0.1 (sign-off, func at FF); shift -18.6 at one endpoint; +4.1 at global route
+     - 0
+     - 0 (router); sign-off drc passes
+     - 69,270 at final (no taps or fill); 60,685 placed
+     - 10,293
 
 Records: ``placement.rst`` (the placement runs, the cell count and the outline), ``mutants-baseline.rst`` (the
 netlist simulation fault found by the mutants check), ``cts-trial.rst`` (the first clock tree trials),
@@ -180,4 +191,5 @@ and the trials stopped on the way) and ``release-1.0.rst`` (port flags, tree bal
 scan clock chains) and ``release-1.0b.rst`` (the release run, the fanout bound and the clock leaf trials) and
 ``clock-eco-1.rst`` (the clock slew ECO trials on the routed database) and ``route-5.rst`` (the late restart RTL
 and the bank registers placed beside their banks) and ``route-6.rst`` (the channel leaves of the clock tree, routed,
-and the late memory clock of bank 4).
+and the late memory clock of bank 4) and ``route-7.rst`` (the busy slot RTL to sign-off, the memory clock buffer
+trials, the wider register tree).

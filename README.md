@@ -6,75 +6,70 @@ the fragments back into group sequence order, rebuilds each packet's IPv4 and UD
 sends the packets out on one 128-bit AXI4-Stream port at 1.0625 GHz. Flows are set up over AHB-Lite. It is one flat
 ASAP7 block (`hawaiite_bgd`) with 16 SRAM macros.
 
-![Routed design](runs/route.png)
+![Routed design](runs/route-7.png)
 
-The picture shows the final database of run `release-1.0b`, with power nets hidden: the eight fragment banks along the
+The picture shows the final database of run `route-7`, with power nets hidden: the eight fragment banks along the
 south edge as four facing pairs, the static-chain pair and the descriptor and context macros in the northwest, and
-the northeast keep-out. The buses cross the bank row on M6 (light blue). The routed databases of runs `route-5` and `route-6`, before their timing ECOs, are in `runs/route-5.png` and `runs/route-6.png`. The placed design of release 1.0 is in `runs/place.png`.
+the northeast keep-out. The buses cross the bank row on M6 (light blue). The final database of release 1.0 is in `runs/route.png`, the routed databases of runs `route-5` and
+`route-6`, before their timing ECOs, in `runs/route-5.png` and `runs/route-6.png`, and the placed design of release
+1.0 in `runs/place.png`.
 
-**Status.** The design is not signed off. The current RTL with the flow of commit 4a94c70 (the late restart that
-passes open fragments of design review S5a, and the bank registers placed beside their banks) was built in run
-`route-5` (`runs/route-5.rst`) from an empty build folder through placement, the clock tree and global route: +24.7
-ps setup at SS and +10.0 ps hold at FF on global-route parasitics, no overflow, and the latest core_clk register at
-324.3 ps at the tree stage (343.5 ps in release-1.0). Detailed routing ended with no violation. Before the timing
-ECO, the routed database reads -2.0 ps setup at SS and -6.8 ps hold at FF. The clock check fails on insertion
-(366.8 ps) and skew (105.2 ps), because two gated trees in the westmost bank channel hang on a tree leaf across two
-macros. Commit 6fb38f1 gives those gates a leaf in their own channel. Run `route-6` (`runs/route-6.rst`) routed it
-clean: before its timing ECO the clock check passes insertion (322.4 ps) and skew (54.8 ps) and misses only the
-schedule of bank 4's memory clock (22.4 ps late at SS, 21.3 ps at FF), whose buffer hangs on a tree leaf 86 um away.
-Route-6's timing ECO was stopped unfinished after 2 h 13 min, in the clock arrival measurement of its scan clock
-trim, so route-6 has no final database, sign-off or views. A diagnostic probe reads the
-clock slew of route-5 at 35.7 ps at worst, so the capture leaves' slew miss is gone there. Route-5's ECO was stopped
-unfinished too, so neither run has been signed off, and the picture above and the routed and sign-off rows of the
-table still come from run `release-1.0b` (`runs/release-1.0b.rst`), whose RTL predates the late restart change. That run passes every sign-off check but one: clock slew at 8 clock pins on four
-leaves of the egress capture trees (103.2 ps at TT against 60 ps), which stays open in `signoff/pending` with its
-attempts. Its capture registers of one gated clock sat in two columns 40 um apart, the split that route-5's
-placement removes. In release-1.0b setup and hold pass in both modes at every corner (+9.6 ps setup at SS, +0.6 ps
-hold at FF), signal slew and capacitance pass, and the project's own checks pass: the clock check at SS and FF
-(latest sink 342.6 ps, skew 76.3 ps, every scheduled pin within 15 ps), cells, scan shift, the four-state reset
-check and the formal proof. On the current RTL the bench catches 30 of 30 mutants and 19 of 20 in control logic, and
-the one survivor is proved equivalent (function checks at commit 33bb717, `make formal`). Every figure in the table
-below names its run.
+**Status.** The design is not signed off. Run `route-7` (`runs/route-7.rst`) built the current RTL (the busy slot
+of design review S5b and the late restart of S5a) with the flow on main from an empty build folder to GDS, and the
+parts of `make signoff` ran on its final database. The `signoff` command fails on slack: shift-mode hold misses at
+one endpoint (`scan_in[7]` to `bank_wdata[413]`, -18.6 ps at FF, -5.5 ps at SS). Its clocks check failed only on
+the pending row of release-1.0b's clock slew miss, which no longer failed, and the row has been taken out. Every other check that
+it ran passes, among them setup and hold in the functional mode at SS, TT and FF (+2.7 ps setup at SS, +0.1 ps hold
+at FF), clock slew (the limit that release-1.0b missed), signal slew, IR drop, LVS and equivalence. The project's own
+clock check fails at SS on skew (84.9 ps among the unscheduled sinks, limit 80 ps) and on the schedule of four memory
+clocks (up to 23.2 ps late, limit 15 ps), all late on buffers at the fastest flavour, which the timing ECO's trim
+cannot speed up. On this run's placement the tree stage built a wider register tree than route-6's (76.1 ps of skew
+at the tree stage against 45.1 ps), and the same spread sets up the shift hold miss. The other own checks pass on
+route-7: insertion (347.1 ps at SS, limit 350 ps), cells, scan shift, the read-back of every view, and, on the same
+RTL at commit 263e855, the four-state reset check and the formal proof. Each miss stands in `signoff/pending`. Every figure in the table below names its
+run.
 
 The planned size was first estimated at 49,000 placed standard cells. No allowed ingress FIFO depth reaches it
-(59,359 cells at depth 6, 63,825 at depth 8), so the specification corrects it to about 61,000; run `route-5` placed
-60,553, and sign-off counts 68,528 placed cells in `release-1.0b` with taps and fill.
+(59,359 cells at depth 6, 63,825 at depth 8), so the specification corrects it to about 61,000; run `route-7` placed
+60,685, and its final database holds 69,270 standard cells without taps and fill.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Egress beats while a backlog drains | at least 1000 per mille | 1000 per mille | bench `drain` |
-| Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.38 Gb/s taken of 99.43 Gb/s offered over the same window, 5 beats waiting | bench `workload` (function checks at 33bb717) |
-| Traffic after a fade with one carrier stopped in mid-fragment | at most the late limit plus three fragments lost, the rest delivered | 18 of 60 late, 42 delivered in order | bench `loss` (function checks at 33bb717) |
-| Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,553 | `route-5` placement (`make count-cells`) |
-| Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `release-1.0b` `signoff` size |
-| Utilization outside the keep-out | 53% at the start | 53.0% at the floorplan, 53.0% placed (`route-5`, `check_floorplan.tcl`); 55.8% routed (`release-1.0b`, `check_cells.tcl`) | as named |
-| Setup at SS and hold at FF after global route and repair | met | +21.9 ps, +9.6 ps (global-route parasitics) | `route-6` global route |
-| Setup and hold in both modes, SS and FF, routed and extracted | met | +9.6 ps setup at SS, +0.6 ps hold at FF, shift hold +11.2 ps at SS (closed) | `release-1.0b` `signoff` slack |
-| core_clk insertion delay at every sink | at most 350 ps | 342.6 ps at SS, 243.0 ps at FF (closed) | `release-1.0b` final (`check_clock.tcl`) |
-| Skew among unscheduled sinks | at most 80 ps | 76.3 ps at SS, 59.6 ps at FF (closed) | `release-1.0b` final |
-| Scheduled offsets within 100 ps of nominal | met | largest 60.1 ps at SS | `release-1.0b` final |
-| Latencies within 15 ps of the schedule, at SS and at FF | routed | 20 of 20 at SS (worst +12.3 ps), 20 of 20 at FF (worst +13.9 ps) (closed) | `release-1.0b` final |
-| Hold buffers | under 10% of cell area after routing | 4.98% | `release-1.0b` final (`check_cells.tcl`) |
-| SLVT share of cells | at most 32% | 3.32% | `release-1.0b` final |
-| Static IR drop per rail | at most 3% | 2.12% VDD (14.8 mV), 2.49% VSS (17.5 mV), worst at the pins of register file g_context[1]; 124.3 mW at TT on the workload | `release-1.0b` `signoff` ir |
-| DRC | no marker beyond a stock block's | 0 in 107 of 532 windows; router 0 | `release-1.0b` `signoff` drc |
-| Clock slew | at most 60 ps | 103.2 ps at TT, 8 pins on four leaves (open; clock slew ECO trials in `runs/clock-eco-1.rst`) | `release-1.0b` `signoff` clocks |
-| Signal slew | at most 320 ps | 0 pins over, worst 316.4 ps at SS (closed) | `release-1.0b` `signoff` electrical |
-| Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist | `release-1.0b` final (`scan_shift_sim.sh`) |
-| RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (959 of 967 lines, 395 of 403 branches) | function checks at 33bb717 (`signoff run --only lock,design,bench,coverage,mutants`); `release-1.0b`: 98.1%, 97.3% |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` | function checks at 33bb717; `release-1.0b`: 29 of 30, 17 of 20 |
+| Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.38 Gb/s taken of 99.43 Gb/s offered over the same window, 5 beats waiting | bench `workload` (function checks at 263e855) |
+| Traffic after a fade with one carrier stopped in mid-fragment | at most the late limit plus three fragments lost, the rest delivered | 18 of 60 late, 42 delivered in order | bench `loss` (function checks at 263e855) |
+| A first line whose slot only a passed fragment holds | delivered, not dropped as a duplicate | 1 of 1 after an overrun skip, 9 of 9 after a late restart | bench `overrun`, `loss` (`overrun_slot`, `restart_slot`; function checks at 263e855) |
+| Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,685 | `route-7` placement (`place.log`) |
+| Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `route-7` `signoff` size |
+| Utilization outside the keep-out | 53% at the start | 53.0% at the floorplan, 53.0% placed (`route-5`, `check_floorplan.tcl`); 56.0% routed (`route-7`, `check_cells.tcl`) | as named |
+| Setup at SS and hold at FF after global route and repair | met | +18.8 ps, +4.1 ps (global-route parasitics) | `route-7` global route |
+| Setup and hold in both modes, SS and FF, routed and extracted | met | func: +2.7 ps setup at SS, +0.1 ps hold at FF; shift: hold -18.6 ps at FF, -5.5 ps at SS at one endpoint (open) | `route-7` `signoff` slack |
+| core_clk insertion delay at every sink | at most 350 ps | 347.1 ps at SS, 237.5 ps at FF | `route-7` final (`check_clock.tcl`) |
+| Skew among unscheduled sinks | at most 80 ps | 84.9 ps at SS, 57.7 ps at FF (open) | `route-7` final |
+| Scheduled offsets within 100 ps of nominal | met | largest 59.2 ps at SS | `route-7` final |
+| Latencies within 15 ps of the schedule, at SS and at FF | routed | 16 of 20 at SS (worst +23.2 ps), 18 of 20 at FF (worst +23.0 ps) (open) | `route-7` final |
+| Hold buffers | under 10% of cell area after routing | 4.18% | `route-7` final (`check_cells.tcl`) |
+| SLVT share of cells | at most 32% | 4.14% | `route-7` final |
+| Static IR drop per rail | at most 3% | 2.12% VDD (14.8 mV), 2.49% VSS (17.5 mV), worst at the pins of register file g_context[1]; 124.2 mW at TT on the workload | `route-7` `signoff` ir, power |
+| DRC | no marker beyond a stock block's | pass: 258 rules on 107 of the 532 windows, 42,605 markers listed, none of a class beyond the limit; router 0 | `route-7` `signoff` drc |
+| Clock slew | at most 60 ps | 23.7 ps at TT, 0 of 11,852 pins over (closed; release-1.0b missed it at 103.2 ps) | `route-7` `signoff` clocks |
+| Signal slew | at most 320 ps | 0 pins over, worst 272.6 ps at SS | `route-7` `signoff` electrical |
+| Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist (3,026 shift cycles) | `route-7` final (`scan_shift_sim.sh`) |
+| RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (964 of 972 lines, 399 of 407 branches) | `route-7` `signoff` coverage, and function checks at 263e855 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` (FORMAL PASS at 263e855) | `route-7` `signoff` mutants |
 
-The placement rows come from run `route-5` and the global-route row from run `route-6`, both built from the current RTL (route-6 with the flow on main, whose stages to placement are route-5's); the size and every routed row come from run `release-1.0b`, whose RTL predates the late restart change; the bench figures come from `make test` and sign-off at the commit that carries this table. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
+The placement, global-route, routed and sign-off rows come from run `route-7`, built from the current RTL and flow; the utilization at the floorplan and at placement comes from `route-5`. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
 
 ## Release 1.0
 
 Release 1.0 is the block as built by run `release-1.0b` (`runs/release-1.0b.rst`) from commit 2b336fa. It is not
-signed off: the clock slew limit is missed at 8 pins on four clock leaves (103.2 ps at TT against 60 ps), listed in
-`signoff/pending`. Its RTL has the late restart fault of design review S5a (a carrier stopped in mid-fragment holds
-the restart back), which the RTL on main mends, and no release has been made of the mended RTL. Built from main, the
-items below come from the current RTL and flow. The release delivers:
+signed off: it missed the clock slew limit at 8 pins on four clock leaves (103.2 ps at TT against 60 ps). Its RTL
+has the late restart fault of design review S5a (a carrier stopped in mid-fragment holds the restart back) and the
+duplicate drop of S5b (a first line whose slot only a passed fragment holds), which the RTL on main mends. No release
+has been made of the mended RTL; run `route-7` built it and is not signed off (see the status above). Built from
+main, the items below come from the current RTL and flow. The release delivers:
 
 | Item | Where | Made by |
 |---|---|---|
@@ -83,8 +78,8 @@ items below come from the current RTL and flow. The release delivers:
 | Timing models at SS and FF | `build/views/hawaiite_bgd_slow.lib`, `_fast.lib` | `make views`, one session a corner |
 | Parasitics at SS and FF | `build/views/hawaiite_bgd_slow.spef`, `_fast.spef` | `make views`, one session a corner |
 | Constraints for `func` and `shift` | `build/views/hawaiite_bgd_func.sdc`, `_shift.sdc` | `make views` |
-| Skew schedule with measured latencies | `doc/clock_schedule.rst` | `make signoff SCHEDULE_RUN=release-1.0b` |
-| Integration notes and pin table | `doc/integration.rst`, `doc/pin_table.rst` | written; `make pin-table PIN_TABLE_RUN=release-1.0b` |
+| Skew schedule with measured latencies | `doc/clock_schedule.rst` | `make signoff SCHEDULE_RUN=route-7` (generated from run `route-7`) |
+| Integration notes and pin table | `doc/integration.rst`, `doc/pin_table.rst` | written; `make pin-table PIN_TABLE_RUN=route-7` (generated from run `route-7`) |
 
 `make signoff` builds everything from an empty `build/` and runs sign-off and the project's own checks, and `make
 views` then writes the views and reads each one back. The build folder is not committed.
@@ -126,6 +121,7 @@ on patched RTL copies (tests/cases/), outside CI.
 | `formal/` | SymbiYosys proof of the surviving egress mutant and of its environment rules (`make formal`) |
 | `doc/` | specification, interface, design review, integration notes, generated skew schedule table |
 | `runs/` | run table, run records, layout pictures |
+| `eco/` | ECO scripts that the current layout does not use, outside the build and CI (see below) |
 
 ## Make targets
 
@@ -152,3 +148,10 @@ on patched RTL copies (tests/cases/), outside CI.
 | `formal` | k-induction proof that the surviving egress mutant is equivalent at the ports, with its environment rules proved on the resequencer and decompressor and three cases that must fail (SymbiYosys) |
 
 A stage reruns when the content of its inputs or settings changes. `build/` may be a link to a cache folder.
+
+## ECO scripts outside the flow
+
+`eco/clock_slew/` holds the clock slew ECO of the trials in `runs/clock-eco-1.rst`, which ran on release-1.0b's routed
+database and did not close the limit. It runs at commit ce8c016, where `clock_eco.tcl` is the flow stage
+`flow/clock_eco.tcl`; `stage.patch` adds the stage to the flow of commit 7e9c40e. The current layout needs no ECO
+beyond the flow's own timing ECO.
