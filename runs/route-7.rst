@@ -6,9 +6,9 @@ Run ``route-7`` builds the RTL in which a first line whose slot only a passed fr
 clean clone with ``make place`` at commit 5ad1f87 and ``make final`` at commit 88ca301, at 8 threads and 12 for
 detailed routing. Between the two, only a comment of the RTL changed (commit dd0d852), and synthesis gave the same
 netlist (same ``synth.v`` md5), so the stamps kept the floorplan, the power grid and placement. The flow differs from
-route-6's in three places: clock arrivals are read with one timing search for a list of pins (commit 389326b), the
-second design repair at global route aims 40% below the slew limit (commit 218ca79), and the memory clock buffers are
-SLVT as before, after a trial with LVT buffers (below).
+route-6's in two places: clock arrivals are read with one timing search for a list of pins (commit 389326b), and the
+second design repair at global route aims 40% below the slew limit (commit 218ca79). The memory clock buffers stayed
+SLVT after a trial with LVT buffers (below).
 
 Placement
 ---------
