@@ -46,7 +46,7 @@ The planned size was first estimated at 49,000 placed standard cells. No allowed
 | Utilization outside the keep-out | 53% at the start | 53.0% at the floorplan, 53.0% placed (`route-5`, `check_floorplan.tcl`); 56.0% routed (`route-7`, `check_cells.tcl`) | as named |
 | Setup at SS and hold at FF after global route and repair | met | +18.8 ps, +4.1 ps (global-route parasitics) | `route-7` global route |
 | Setup and hold in both modes, SS and FF, routed and extracted | met | func: +2.7 ps setup at SS, +0.1 ps hold at FF; shift: hold -18.6 ps at FF, -5.5 ps at SS at one endpoint (open) | `route-7` `signoff` slack |
-| core_clk insertion delay at every sink | at most 350 ps | 347.1 ps at SS, 237.5 ps at FF | `route-7` final (`check_clock.tcl`) |
+| core_clk insertion delay at every sink | at most 350 ps | 347.1 ps at SS, 237.5 ps at FF (closed) | `route-7` final (`check_clock.tcl`) |
 | Skew among unscheduled sinks | at most 80 ps | 84.9 ps at SS, 57.7 ps at FF (open) | `route-7` final |
 | Scheduled offsets within 100 ps of nominal | met | largest 59.2 ps at SS | `route-7` final |
 | Latencies within 15 ps of the schedule, at SS and at FF | routed | 16 of 20 at SS (worst +23.2 ps), 18 of 20 at FF (worst +23.0 ps) (open) | `route-7` final |
@@ -55,12 +55,14 @@ The planned size was first estimated at 49,000 placed standard cells. No allowed
 | Static IR drop per rail | at most 3% | 2.12% VDD (14.8 mV), 2.49% VSS (17.5 mV), worst at the pins of register file g_context[1]; 124.2 mW at TT on the workload | `route-7` `signoff` ir, power |
 | DRC | no marker beyond a stock block's | pass: 258 rules on 107 of the 532 windows, 42,605 markers listed, none of a class beyond the limit; router 0 | `route-7` `signoff` drc |
 | Clock slew | at most 60 ps | 23.7 ps at TT, 0 of 11,852 pins over (closed; release-1.0b missed it at 103.2 ps) | `route-7` `signoff` clocks |
-| Signal slew | at most 320 ps | 0 pins over, worst 272.6 ps at SS | `route-7` `signoff` electrical |
+| Signal slew | at most 320 ps | 0 pins over, worst 272.6 ps at SS (closed) | `route-7` `signoff` electrical |
 | Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist (3,026 shift cycles) | `route-7` final (`scan_shift_sim.sh`) |
 | RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (964 of 972 lines, 399 of 407 branches) | `route-7` `signoff` coverage, and function checks at 263e855 |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` (FORMAL PASS at 263e855) | `route-7` `signoff` mutants |
 
-The placement, global-route, routed and sign-off rows come from run `route-7`, built from the current RTL and flow; the utilization at the floorplan and at placement comes from `route-5`. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
+The placement, global-route, routed and sign-off rows come from run `route-7`, built with the RTL of commit 5ad1f87
+and the flow of commit 88ca301 (the current RTL and flow); the utilization at the floorplan and at placement comes
+from `route-5`. Rows marked open stand in `signoff/pending`; every other row meets its target. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
 
 ## Release 1.0
 
@@ -153,5 +155,5 @@ A stage reruns when the content of its inputs or settings changes. `build/` may 
 
 `eco/clock_slew/` holds the clock slew ECO of the trials in `runs/clock-eco-1.rst`, which ran on release-1.0b's routed
 database and did not close the limit. It runs at commit ce8c016, where `clock_eco.tcl` is the flow stage
-`flow/clock_eco.tcl`; `stage.patch` adds the stage to the flow of commit 7e9c40e. The current layout needs no ECO
-beyond the flow's own timing ECO.
+`flow/clock_eco.tcl`; `stage.patch` adds the stage to the flow of commit 7e9c40e. The current flow runs no ECO
+beyond its own timing ECO.
