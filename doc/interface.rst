@@ -157,8 +157,8 @@ A first line also waits while its slot is held only by passed fragments. A fragm
 stays passed if it completes afterwards. It is dropped as late and gives up its slot without being released, and the
 waiting first line is accepted once the slot is free. For example, with fragment ``E`` open on carrier 1 and
 ``E + 512`` waiting ahead of the window on carrier 0, a window overrun skip over ``E`` brings ``E + 512`` into the
-window while ``E`` still holds the slot. ``E + 512`` waits until carrier 1 has discarded the rest of ``E``, and is
-then accepted and released in its turn.
+window while ``E`` still holds the slot. ``E + 512`` waits until carrier 1's packer has given ``E`` up, in the cycle
+after the mark whether or not the rest of ``E`` has arrived, and is then accepted and released in its turn.
 
 When two carriers deliver the same ``seq``, the one whose first line is written first is accepted and the other is a
 duplicate. If both first lines meet in one cycle, the lower carrier number wins.
