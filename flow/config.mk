@@ -99,7 +99,13 @@ export SCAN_DELAY_CELL        := BUFx2_ASAP7_75t_L
 export SCAN_DELAY_CELL_PS     := 15
 export CLOCK_SCHEDULE         := constraints/core_clk_schedule.txt
 export MEMORY_CLOCK_BUFFER    := BUFx12f_ASAP7_75t_SL
-export MEMORY_CLOCK_BUFFER_PS := 20
+export MEMORY_CLOCK_TAP_BUFFER := BUFx6f_ASAP7_75t_SL
+# First estimate of the tap and the memory clock buffer together
+export MEMORY_CLOCK_BUFFER_PS := 35
+# Memory clocks are aimed early of their schedule by this much. Routed, they land up to about 28 ps either side
+# of the tree stage's estimate (route-7), and the timing ECO can only slow a buffer, by 24 to 28 ps from SLVT
+# to RVT at SS.
+export MEMORY_CLOCK_AIM_PS    := -12
 export MEMORY_CLOCK_WINDOW_PS := 6
 export MEMORY_CLOCK_REACH     := 120
 export MEMORY_CLOCK_TRIALS    := 6
@@ -110,6 +116,7 @@ export HOLD_MARGIN_PS         := 10
 # 7,175 hold buffers in a trial, most on paths that the functional repair had left 10 to 25 ps above zero.
 export SHIFT_HOLD_MARGIN_PS   := 10
 export SHIFT_PORT_MARGIN_PS   := 25
+export SHIFT_SCAN_IN_MARGIN_PS := 60
 export SHIFT_PORT_DELAY_CELL  := HB4xp67_ASAP7_75t_L
 
 # Routing

@@ -202,10 +202,8 @@ set register_pins [core_clock_register_pins]
 # The builder balances the trees while some leaves still sit far from their registers, before the moves above.
 # In route-4 it aimed every tree at one clock gate's tree, u_egress.g_capture[0], which it read at 413 ps
 # average, and added 27 delay buffers (16 in route-3). The moves then mended that tree, and the whole tree
-# stayed about 40 ps later than it needed to be. Its delay buffers are removed here, and each leaf tree (the
-# register tree and every clock gate's) gets a chain ahead of its entry that brings its latest register up to,
-# but not past, the latest register of the slowest tree. In a trial on route-4's placement this took the
-# registers from 326-402 ps to 299-345 ps at SS, placement estimate.
+# stayed about 40 ps later than it needed to be. Its delay buffers are removed here, and the trees are balanced
+# again below on measured arrivals.
 set delay_buffers 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
@@ -375,52 +373,110 @@ set register_root [$block findInst clkbuf_0_core_clock_regs]
 if {$register_root eq "NULL"} { error "no register tree root clkbuf_0_core_clock_regs" }
 dict set entries register_tree [list [$register_root findITerm A] [registers_below [[$register_root findITerm Y] getNet]]]
 
-proc latest_arrivals {entries} {
-  set latest {}
-  dict for {name entry} $entries {
-    dict set latest $name [lindex [summary_ps [core_clock_arrivals_ps [lindex $entry 1] slow]] 1]
+# Each node of a leaf tree, from its entry down to the leaf buffers, gets a chain ahead of it that brings the
+# latest register below it up to, but not past, the latest register of the clock. A chain counts those above
+# it, so an early branch is lifted once at its top rather than at each of its leaves. Evening only the latest
+# register of each tree leaves whole branches of the large register tree early.
+proc register_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins time [core_clock_arrivals_ps $pins slow] {
+    if {$time ne ""} { dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $time }
   }
+  return $arrivals
+}
+
+proc subtree_latest {net arrivals} {
+  set latest ""
+  if {$net eq "NULL"} { return $latest }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set time [subtree_latest [[$inst findITerm Y] getNet] $arrivals]
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      set name [$inst getName]
+      set time [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : ""}]
+    } else {
+      continue
+    }
+    if {$time ne "" && ($latest eq "" || $time > $latest)} { set latest $time }
+  }
+  dict set ::tree_latest [$net getName] $latest
   return $latest
 }
 
-set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
-set balance_cells 0
-set step_ps $::env(CLOCK_BALANCE_BUFFER_PS)
-set latest [latest_arrivals $entries]
-set target [tcl::mathfunc::max {*}[dict values $latest]]
-puts [format "Tree balance: %d leaf trees, latest registers %.1f to %.1f ps at slow" [dict size $entries] \
-  [tcl::mathfunc::min {*}[dict values $latest]] $target]
+proc insert_balance_chain {iterm count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+  set location [[$iterm getInst] getLocation]
+  for {set cell 0} {$cell < $count} {incr cell} {
+    set buffer [odb::dbInst_create $block $master clock_balance_[incr ::balance_cells]]
+    set net [odb::dbNet_create $block clock_balance_[set ::balance_cells]_net]
+    $net setSigType CLOCK
+    set source [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc balance_node {iterm net target lifted} {
+  if {$net eq "NULL" || ![dict exists $::tree_latest [$net getName]]} return
+  set latest [dict get $::tree_latest [$net getName]]
+  if {$latest eq ""} return
+  set count [expr {max(0, int(floor(($target - $latest - $lifted) / $::env(CLOCK_BALANCE_BUFFER_PS))))}]
+  insert_balance_chain $iterm $count
+  set lifted [expr {$lifted + $count * $::env(CLOCK_BALANCE_BUFFER_PS)}]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    balance_node $load [[$inst findITerm Y] getNet] $target $lifted
+  }
+}
+
+proc entry_output {iterm} {
+  set inst [$iterm getInst]
+  return [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+}
+
+proc report_register_spread {label pins} {
+  lassign [summary_ps [lsearch -all -inline -not [core_clock_arrivals_ps $pins slow] {}]] earliest latest mean
+  puts [format "%s: core_clk registers at slow %.1f to %.1f ps, mean %.1f ps" $label $earliest $latest $mean]
+}
+
+# The target stays that of the first round, so that the second round mends only what the first one missed and
+# a tree that overshoots cannot raise the others.
+set ::balance_cells 0
+set arrivals [register_arrivals $register_pins]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+report_register_spread "Tree balance before" $register_pins
 for {set round 0} {$round < 2} {incr round} {
+  if {$round > 0} { set arrivals [register_arrivals $register_pins] }
+  set ::tree_latest {}
   dict for {name entry} $entries {
-    set count [expr {int(floor(($target - [dict get $latest $name]) / $step_ps))}]
     set iterm [lindex $entry 0]
-    set location [[$iterm getInst] getLocation]
-    for {set cell 0} {$cell < $count} {incr cell} {
-      set buffer [odb::dbInst_create $block $balance_master clock_balance_[incr balance_cells]]
-      set net [odb::dbNet_create $block clock_balance_[set balance_cells]_net]
-      $net setSigType CLOCK
-      set source [$iterm getNet]
-      $iterm disconnect
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-      $buffer setLocation {*}$location
-      $buffer setPlacementStatus PLACED
-    }
+    subtree_latest [entry_output $iterm] $arrivals
+    balance_node $iterm [entry_output $iterm] $target 0.0
   }
   estimate_parasitics -placement
-  set latest [latest_arrivals $entries]
+  report_register_spread "Tree balance round $round, $::balance_cells buffers, target [format %.1f $target] ps" \
+    $register_pins
 }
-puts [format "Tree balance: %d buffers, latest registers %.1f to %.1f ps at slow" $balance_cells \
-  [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
 lassign [summary_ps [core_clock_arrivals_ps $register_pins slow]] earliest latest register_mean
 puts [format "Registers at slow before the memories: %d sinks, %.1f to %.1f ps, mean %.1f ps" \
   [llength $register_pins] $earliest $latest $register_mean]
 
 # Memory clock schedule
 # Each memory gets a clock buffer of its own beside its clock pins, fed from the free-running tree net whose
-# measured arrival puts the pins at their scheduled offset. Sharing a tree net would delay that net's
-# registers by the memory's wire, and a net below a clock gate would gate the memory.
+# measured arrival puts the pins at their scheduled offset. A net below a clock gate would gate the memory.
+# The wire from the tree net to the memory buffer runs up to MEMORY_CLOCK_REACH, so a small tap buffer beside
+# the net's driver drives it. Hung on the upper tree nets themselves, these wires delayed the latest registers by
+# 20 ps after the balance.
 set memory_offset {}
 set memory_groups {}
 set schedule [open $::env(CLOCK_SCHEDULE)]
@@ -453,6 +509,7 @@ proc free_running {net clock_mux} {
 }
 
 set tree_drivers {}
+set driver_location {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm Y] getNet]
@@ -460,10 +517,12 @@ foreach inst [$block getInsts] {
   set arrival [core_clock_arrival_ps [get_pins [$inst getName]/Y] slow]
   if {$arrival eq ""} continue
   lappend tree_drivers [list $net [$inst getLocation] $arrival]
+  dict set driver_location [$net getName] [$inst getLocation]
 }
 puts "Free-running tree drivers: [llength $tree_drivers]"
 
 set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+set tap_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_TAP_BUFFER)]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set memory_buffers {}
 set index 0
@@ -487,12 +546,18 @@ dict for {memory iterms} $memory_groups {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  dict set memory_buffers $memory [list $buffer $x $pin_y]
+  set tap [odb::dbInst_create $block $tap_master ${name}_tap]
+  set tap_net [odb::dbNet_create $block ${name}_tap_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+  $tap setPlacementStatus PLACED
+  dict set memory_buffers $memory [list $buffer $x $pin_y $tap]
 }
 global_connect
 
 # Trials
-# The first pick takes 0.1 ps/um of wire to the buffer input; later rounds correct each memory by its
+# The first pick takes 0.1 ps/um of wire to the memory buffer; later rounds correct each memory by its
 # measured miss. Every round moves all memories together, since each costs a full arrival update.
 set estimates {}
 dict for {memory entry} $memory_buffers {
@@ -509,9 +574,12 @@ dict for {memory entry} $memory_buffers {
   dict set estimates $memory $near
 }
 
+# Each memory aims MEMORY_CLOCK_AIM_PS off its scheduled offset. The timing ECO can only slow a memory clock
+# buffer, by swapping it to a slower flavour, so the aim leaves the routed error room on the early side.
 set wanted {}
 dict for {memory offset} $memory_offset {
-  dict set wanted $memory [expr {$register_mean + $offset - $::env(MEMORY_CLOCK_BUFFER_PS)}]
+  dict set memory_offset $memory [expr {$offset + $::env(MEMORY_CLOCK_AIM_PS)}]
+  dict set wanted $memory [expr {$register_mean + $offset + $::env(MEMORY_CLOCK_AIM_PS) - $::env(MEMORY_CLOCK_BUFFER_PS)}]
 }
 set best {}
 set open [dict keys $memory_buffers]
@@ -520,9 +588,11 @@ for {set round 0} {$round < $::env(MEMORY_CLOCK_TRIALS) && [llength $open]} {inc
     set goal [dict get $wanted $memory]
     set pick [lindex [lsort -real -index 0 [lmap entry [dict get $estimates $memory] \
       {list [expr {abs([lindex $entry 0] - $goal)}] [lindex $entry 1] [lindex $entry 0]}]] 0]
-    set input [[lindex [dict get $memory_buffers $memory] 0] findITerm A]
+    set tap [lindex [dict get $memory_buffers $memory] 3]
+    set input [$tap findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect [lindex $pick 1]
+    $tap setLocation {*}[dict get $driver_location [[lindex $pick 1] getName]]
     dict set picked $memory [lindex $pick 2]
   }
   estimate_parasitics -placement
@@ -531,7 +601,7 @@ for {set round 0} {$round < $::env(MEMORY_CLOCK_TRIALS) && [llength $open]} {inc
     set iterm [lindex [dict get $memory_groups $memory] 0]
     set arrival [core_clock_arrival_ps [get_pins "[$memory getName]/[[$iterm getMTerm] getName]"] slow]
     set miss [expr {$arrival - $register_mean - [dict get $memory_offset $memory]}]
-    set input [[lindex [dict get $memory_buffers $memory] 0] findITerm A]
+    set input [[lindex [dict get $memory_buffers $memory] 3] findITerm A]
     if {![dict exists $best $memory] || abs($miss) < abs([lindex [dict get $best $memory] 0])} {
       dict set best $memory [list $miss [$input getNet]]
     }
@@ -546,17 +616,20 @@ for {set round 0} {$round < $::env(MEMORY_CLOCK_TRIALS) && [llength $open]} {inc
 
 dict for {memory choice} $best {
   lassign $choice miss net
-  set input [[lindex [dict get $memory_buffers $memory] 0] findITerm A]
+  set tap [lindex [dict get $memory_buffers $memory] 3]
+  set input [$tap findITerm A]
   if {[$input getNet] ne $net} {
     $input disconnect
     $input connect $net
   }
-  puts [format "%s on %s, %.1f ps from its schedule" [$memory getName] [$net getName] $miss]
+  $tap setLocation {*}[dict get $driver_location [$net getName]]
+  puts [format "%s on %s, %.1f ps from its aim" [$memory getName] [$net getName] $miss]
 }
 
 # Legal placement
 detailed_placement
 estimate_parasitics -placement
+report_register_spread "After legalization" $register_pins
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
@@ -567,6 +640,7 @@ report_corners "Before repair"
 
 # Design rules
 repair_design -max_wire_length $::env(MAX_WIRE_UM)
+report_register_spread "After design repair" $register_pins
 
 # Scan clock into the host and baseband trees
 # In shift every tree runs from scan_clk through its clock mux. The host mux sits near the scan_clk pin and
@@ -699,6 +773,7 @@ estimate_parasitics -placement
 
 # Setup repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+report_register_spread "After setup repair" $register_pins
 
 # Hold repair
 # The HB delay cells are freed for hold only. The platform's *xp* pattern bars them, and they give the most
@@ -708,6 +783,7 @@ foreach inst [[ord::get_db_block] getInsts] { dict set standard_cells_before [$i
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+report_register_spread "After hold repair" $register_pins
 
 # Legalization
 detailed_placement

@@ -27,13 +27,17 @@ report_checks -path_delay min -corner fast -group_path_count 1 -digits 1
 # budget leaves the egress little room.
 set block [ord::get_db_block]
 set skipped {core_clk bb_clk hclk scan_clk core_rst_n bb_rst_n hresetn scan_en scan_test_mode eg_tready}
+# The scan inputs are timed in shift alone, so they get a wider margin and more cells. A chain can start on a
+# late gated tree, and routing moves such a tree against the register that the port delays count from.
 set port_cells 0
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in $skipped} continue
-  for {set cell 0} {$cell < 3} {incr cell} {
+  set scan_input [string match scan_in* $name]
+  set margin [expr {$scan_input ? $::env(SHIFT_SCAN_IN_MARGIN_PS) : $::env(SHIFT_PORT_MARGIN_PS)}]
+  for {set cell 0} {$cell < ($scan_input ? 6 : 3)} {incr cell} {
     set path [lindex [find_timing_paths -from $port -path_delay min] 0]
-    if {$path eq "" || [get_property $path slack] >= $::env(SHIFT_PORT_MARGIN_PS)} break
+    if {$path eq "" || [get_property $path slack] >= $margin} break
     set net [[$block findBTerm $name] getNet]
     lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(SHIFT_PORT_DELAY_CELL) \
