@@ -103,7 +103,7 @@ export MEMORY_CLOCK_TAP_BUFFER := BUFx6f_ASAP7_75t_SL
 # First estimate of the tap and the memory clock buffer together
 export MEMORY_CLOCK_BUFFER_PS := 35
 # Memory clocks are aimed early of their schedule by this much. Routed, they land up to about 28 ps either side
-# of the tree stage's estimate (route-7), and the timing ECO can only slow a buffer, by 24 to 28 ps from SLVT
+# of the tree stage's estimate (route-7), and the timing ECO can only slow a buffer, by 12 to 28 ps from SLVT
 # to RVT at SS.
 export MEMORY_CLOCK_AIM_PS    := -12
 export MEMORY_CLOCK_WINDOW_PS := 6
