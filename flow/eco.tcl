@@ -16,11 +16,9 @@ read_extraction $::env(FLOW_DIR)/route.spef
 report_corners "Routed"
 
 # Memory clock trim
-# The routed tree put four memory clock pins 15 to 23 ps before their scheduled offset at the slow corner
-# (route-2). Each memory has a clock buffer of its own, and its threshold-voltage flavours share one footprint
-# and one pin layout, so a swap changes no wire. A memory whose pins miss the schedule by more than
-# ECO_MEMORY_WINDOW_PS takes the flavour that brings its worst pin nearest; the repairs below then see the new
-# clock.
+# Each memory has a clock buffer of its own, and its threshold-voltage flavours share one footprint and one pin
+# layout, so a swap changes no wire. A memory whose pins miss the schedule by more than ECO_MEMORY_WINDOW_PS
+# takes the flavours that bring its worst pin nearest. The repairs below then see the new clock.
 source flow/clock_arrival.tcl
 proc memory_schedule {} {
   set groups {}
@@ -56,22 +54,33 @@ proc worst_schedule_miss {pins nominal} {
   return $worst
 }
 
+# The tap buffer that feeds a memory clock buffer from its tree net is trimmed with it, which gives nine steps.
+proc memory_tap {buffer} {
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set tap [$driver getInst]
+  if {![string match BUF* [[$tap getMaster] getName]] || [llength [[$driver getNet] getITerms]] != 2} { return "" }
+  return $tap
+}
+
 set nominal [lindex [summary_ps [core_clock_arrivals_ps [core_clock_register_pins] slow]] 2]
 dict for {buffer pins} [memory_schedule] {
   set miss [worst_schedule_miss $pins $nominal]
   if {abs($miss) <= $::env(ECO_MEMORY_WINDOW_PS)} continue
-  set original [$buffer getMaster]
-  set best [list $miss $original]
-  foreach flavour {SL L R} {
-    set master [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [$original getName] _ASAP7_75t_$flavour]]
-    if {$master eq "NULL"} continue
-    $buffer swapMaster $master
+  set cells [concat $buffer [memory_tap $buffer]]
+  set originals [lmap cell $cells {$cell getMaster}]
+  set best [list $miss $originals]
+  foreach combination [expr {[llength $cells] == 2 ? {{SL SL} {SL L} {SL R} {L SL} {L L} {L R} {R SL} {R L} {R R}} : {SL L R}}] {
+    set masters [lmap cell $cells original $originals flavour $combination {flavour_master $original $flavour}]
+    if {"NULL" in $masters} continue
+    foreach cell $cells master $masters { $cell swapMaster $master }
     set trial [worst_schedule_miss $pins $nominal]
-    if {abs($trial) < abs([lindex $best 0])} { set best [list $trial $master] }
+    if {abs($trial) < abs([lindex $best 0])} { set best [list $trial $masters] }
   }
-  $buffer swapMaster [lindex $best 1]
-  puts [format "Memory clock trim: %s %s to %s, worst miss %+.1f to %+.1f ps (nominal %.1f ps)" [$buffer getName] \
-    [$original getName] [[lindex $best 1] getName] $miss [lindex $best 0] $nominal]
+  foreach cell $cells master [lindex $best 1] { $cell swapMaster $master }
+  puts [format "Memory clock trim: %s from %s to %s, worst miss %+.1f to %+.1f ps (nominal %.1f ps)" \
+    [join [lmap cell $cells {$cell getName}] " and "] [join [lmap master $originals {$master getName}] " and "] \
+    [join [lmap master [lindex $best 1] {$master getName}] " and "] $miss [lindex $best 0] $nominal]
 }
 
 trim_scan_chains [core_clock_register_pins]
