@@ -4,11 +4,11 @@ Hawaiite-BGD integration notes
 ``hawaiite_bgd`` is one flat ASAP7 block with 16 SRAM macros, closed at 1.0625 GHz on ``core_clk``. These notes give
 what the chip needs in order to place, power, clock and time it. The figures below come from run ``release-1.0b``, a
 clean build from an empty build folder whose last stages ran at commit ``2b336fa``, and its final database, unless a
-section names run ``route-7``. Run ``route-7`` is a clean build of the current RTL, which mends the late restart and
-the wait for a slot held by a passed fragment (*Hawaiite-BGD design review*, items S5a and S5b), with the flow of
-commit ``88ca301``. It reached a final database, sign-off and the views, but it is not signed off (see the last
-section). The ports, clocks, resets, constraints and pin positions are the same in both runs, and the pin table and
-the skew schedule table are generated from ``route-7``. The scan chain lengths and the other measured figures are
+section names run ``route-8``. Run ``route-8`` lays out the current RTL, which mends the late restart and the wait
+for a slot held by a passed fragment (*Hawaiite-BGD design review*, items S5a and S5b), with the flow of commit
+``3eecae0`` from the clock tree on. It reached a final database, sign-off and the views, but it is not signed off
+(see the last section). The ports, clocks, resets, constraints and pin positions are the same in both runs, and the
+pin table and the skew schedule table are generated from ``route-8``. The scan chain lengths and the other measured figures are
 those of release 1.0 unless stated. The behaviour at the ports
 is given in the *Hawaiite-BGD interface*.
 
@@ -319,13 +319,14 @@ assumed rather than taken from the macros, so the power and the IR drop are esti
 Sign-off and what was not run
 -----------------------------
 
-Sign-off of run ``route-7``, the current RTL, fails on slack. Its clocks check also failed, but only on the open item
-of release-1.0b's clock slew, which no longer applied and has been taken out. Shift-mode hold misses at one endpoint,
-``scan_in[7]`` to ``bank_wdata[413]`` (-18.6 ps at FF, -5.5 ps at SS). Its clock slew reads 23.7 ps at TT against
-the limit of 60 ps. The project's own clock check fails on ``route-7`` at SS on skew (84.9 ps among the unscheduled
-sinks, limit 80 ps) and on four memory clocks up to 23.2 ps late against the schedule (limit 15 ps). The
-latencies of the skew schedule table are that run's. Both items stand in ``signoff/pending``, and the run's record
-gives the figures of each check.
+Sign-off of run ``route-8``, the current RTL, passed 26 checks and failed only on slack, on the open item of
+route-7's shift hold miss, which no longer applied and has been taken out. Slack then passed on its own on the same
+database. Setup and hold are met in both modes at SS, TT and FF
+(func +0.2 ps setup at SS and +0.7 ps hold at FF, shift +0.7 ps hold at FF), and the worst register clock pin reads
+23.3 ps of slew at TT against the limit of 60 ps. The project's own clock check passes insertion (344.3 ps at SS) and
+skew (53.9 ps at SS, 46.0 ps at FF), and misses the schedule at one pin: the clock of bank ``g_bank[1]`` is 15.6 ps
+late at SS against the limit of 15 ps (11.6 ps at FF). The latencies of the skew schedule table are that run's. The
+miss stands in ``signoff/pending``, and the run's record gives the figures of each check.
 
 Sign-off of run ``release-1.0b`` passed every check except the clock slew limit below. Electrical passed when it
 was run again on the same database once its stale open item was taken out of the sign-off configuration. The views

@@ -180,6 +180,17 @@ stage reached. Area is standard-cell area without taps and fill.
      - 0 (router); sign-off drc passes
      - 69,270 at final (no taps or fill); 60,685 placed
      - 10,293
+   * - ``route-8``
+     - RTL of route-7, flow of 3eecae0 (balance at every node of the leaf trees, memory clock taps aimed 12 ps
+       early, scan input margin), from the tree stage on route-7's placement
+     - final database, sign-off and views
+     - +0.2 (sign-off, func at SS); +20.1 at global route
+     - 0
+     - +0.7 (sign-off, func and shift at FF); +4.1 at global route
+     - 0
+     - 0 (router); sign-off drc passes
+     - 69,355 at final (no taps or fill); 60,685 placed
+     - 10,329
 
 Records: ``placement.rst`` (the placement runs, the cell count and the outline), ``mutants-baseline.rst`` (the
 netlist simulation fault found by the mutants check), ``cts-trial.rst`` (the first clock tree trials),
@@ -192,4 +203,5 @@ scan clock chains) and ``release-1.0b.rst`` (the release run, the fanout bound a
 ``clock-eco-1.rst`` (the clock slew ECO trials on the routed database) and ``route-5.rst`` (the late restart RTL
 and the bank registers placed beside their banks) and ``route-6.rst`` (the channel leaves of the clock tree, routed,
 and the late memory clock of bank 4) and ``route-7.rst`` (the busy slot RTL to sign-off, the memory clock buffer
-trials, the wider register tree).
+trials, the wider register tree) and ``route-8.rst`` (the balance at every tree node and the memory clock taps, to
+sign-off).

@@ -31,16 +31,16 @@ hawaiite_bgd,bench_workload_released,1520
 hawaiite_bgd,bench_workload_start_ns,1533
 hawaiite_bgd,bench_workload_taken_gbps_x100,9938
 hawaiite_bgd,bench_workload_waiting_beats,5
-hawaiite_bgd,cell_area_um2,10292.8
+hawaiite_bgd,cell_area_um2,10328.6
 hawaiite_bgd,core_area_um2,51309.6
 hawaiite_bgd,die_area_um2,52360
 hawaiite_bgd,excepted_endpoints,1074
 hawaiite_bgd,exceptions,13
-hawaiite_bgd,hold_slack_ns,-0.018588
+hawaiite_bgd,hold_slack_ns,0.000696
 hawaiite_bgd,max_delays_ns,0.941
 hawaiite_bgd,period_ns,0.941176
-hawaiite_bgd,power_mw,124.247
-hawaiite_bgd,setup_slack_ns,0.002739
+hawaiite_bgd,power_mw,125.61
+hawaiite_bgd,setup_slack_ns,0.000214
 hawaiite_bgd,synth_cells,61077
 hawaiite_bgd,timed_endpoints,51428
-hawaiite_bgd,wire_length_um,625176
+hawaiite_bgd,wire_length_um,626082
