@@ -142,7 +142,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(LIBERTY)
 	@time $(OPENROAD) flow/detail_route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 
 # Timing ECO on the routed database
-ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN ECO_MEMORY_WINDOW_PS ECO_METAL \
+ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN ECO_MEMORY_WINDOW_PS ECO_MEMORY_TAP_REACH_UM ECO_METAL \
                 ECO_WIRE_CAP_FF_PER_UM
 
 eco: $(FLOW_DIR)/eco.odb

@@ -151,6 +151,9 @@ export MAX_FANOUT             := 64
 export ECO_HOLD_MARGIN_PS     := 5
 export ECO_SLEW_MARGIN        := 5
 export ECO_MEMORY_WINDOW_PS   := 10
+# A memory clock tap that the trim cannot bring into the window moves to a free-running tree net with a pin this
+# near, so that its new input wire stays short.
+export ECO_MEMORY_TAP_REACH_UM := 20
 # The metal ECO routes every signal net again from the guides (1 h 39 min in route-2), so it runs only when
 # set here; the threshold-voltage ECO, which changes no wire, always runs. Run route-3 leaves it out.
 export ECO_METAL              := 0

@@ -64,6 +64,168 @@ proc memory_tap {buffer} {
 }
 
 set nominal [lindex [summary_ps [core_clock_arrivals_ps [core_clock_register_pins] slow]] 2]
+
+# Extraction of the routed database into a SPEF, read at both corners
+set extraction_corner_defined 0
+proc extract_to {spef} {
+  if {!$::extraction_corner_defined} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_extraction $spef
+}
+set base_spef $::env(FLOW_DIR)/route.spef
+
+# Memory clock re-pick
+# The tree stage picks each memory's tree net on estimated wires, and routing moves the memory clocks against that
+# estimate: in route-8 by -13.7 to +19.1 ps, which left one memory 15.6 ps late with its buffer and tap already at
+# the fastest flavour. The trim below reaches from both cells at SLVT to both at RVT. A memory that no flavour pair
+# brings within ECO_MEMORY_WINDOW_PS moves its tap's input to another free-running tree net with a pin within
+# ECO_MEMORY_TAP_REACH_UM of the tap: the net whose measured arrival at that pin, taken for the tap input's, puts
+# the middle of the memory's trim range nearest its scheduled offset. No cell moves. The design is routed again
+# and extracted again before the trim.
+proc flavour_pair_miss {cells pins nominal flavours} {
+  set originals [lmap cell $cells {$cell getMaster}]
+  foreach cell $cells original $originals flavour $flavours {
+    set master [flavour_master $original $flavour]
+    if {$master eq "NULL"} { error "no $flavour flavour of [$original getName]" }
+    $cell swapMaster $master
+  }
+  set miss [worst_schedule_miss $pins $nominal]
+  foreach cell $cells original $originals { $cell swapMaster $original }
+  return $miss
+}
+
+# The nets below the clock gates, found from each gate's output down through the tree's buffers. A memory on one
+# of them would stop with the gate.
+proc gated_nets {} {
+  set gated {}
+  set front {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend front [[$inst findITerm GCLK] getNet] }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL" || [dict exists $gated [$net getName]]} continue
+      dict set gated [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $gated
+}
+
+proc iterm_distance {iterm x y} {
+  lassign [$iterm getAvgXY] found px py
+  if {!$found} { lassign [[$iterm getInst] getLocation] px py }
+  return [expr {(abs($px - $x) + abs($py - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set block [ord::get_db_block]
+set gated [gated_nets]
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match memory_clock_* [$net getName]]} continue
+  if {[dict exists $gated [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  if {[core_clock_arrival_ps [get_pins [$driver getName]/Y] slow] eq ""} continue
+  lappend tree_nets $net
+}
+puts "Memory clock re-pick: [dict size $gated] nets below the clock gates"
+puts "Memory clock re-pick: [llength $tree_nets] free-running tree nets"
+
+set repicked {}
+dict for {buffer pins} [memory_schedule] {
+  set tap [memory_tap $buffer]
+  if {$tap eq ""} continue
+  set cells [list $buffer $tap]
+  set fastest [flavour_pair_miss $cells $pins $nominal {SL SL}]
+  set slowest [flavour_pair_miss $cells $pins $nominal {R R}]
+  set window $::env(ECO_MEMORY_WINDOW_PS)
+  if {$fastest <= $window && $slowest >= -$window} continue
+  set input [$tap findITerm A]
+  set old_net [$input getNet]
+  set tap_arrival [core_clock_arrival_ps [get_pins [$tap getName]/A] slow]
+  lassign [$input getAvgXY] found tap_x tap_y
+  if {!$found} { lassign [$tap getLocation] tap_x tap_y }
+  set middle [expr {($fastest + $slowest) / 2}]
+  set pick ""
+  foreach net $tree_nets {
+    if {$net eq $old_net} continue
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      set distance [iterm_distance $iterm $tap_x $tap_y]
+      if {$distance > $::env(ECO_MEMORY_TAP_REACH_UM)} continue
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $iterm $distance] }
+    }
+    if {$nearest eq ""} continue
+    lassign $nearest iterm distance
+    set arrival [core_clock_arrival_ps [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow]
+    if {$arrival eq ""} continue
+    set shift [expr {$arrival - $tap_arrival}]
+    if {$fastest + $shift > $window || $slowest + $shift < -$window} continue
+    set score [expr {abs($middle + $shift)}]
+    if {$pick eq "" || $score < [lindex $pick 0]} { set pick [list $score $net $shift $distance] }
+  }
+  if {$pick eq ""} {
+    puts [format "Memory clock re-pick: %s, %+.1f to %+.1f ps over its flavours, no tree net within %s um\
+      brings it into the window" [$buffer getName] $fastest $slowest $::env(ECO_MEMORY_TAP_REACH_UM)]
+    continue
+  }
+  lassign $pick score net shift distance
+  dict set repicked [$tap getName] [list $old_net $net]
+  puts [format "Memory clock re-pick: %s from %s to %s (pin %.1f um from the tap), %+.1f to %+.1f ps over its\
+    flavours, predicted %+.1f to %+.1f ps" [$tap getName] [$old_net getName] [$net getName] $distance \
+    $fastest $slowest [expr {$fastest + $shift}] [expr {$slowest + $shift}]]
+}
+
+# Routed around the old wires of route-8's database, which its own detailed route had left clean, the detailed route
+# found 273 violations in its first pass and still 260 nine-tenths into the second, mostly metal spacing on M1 and M2.
+# So every signal net loses its wires here, as in the metal ECO below, and is routed again from the guides.
+if {[dict size $repicked]} {
+  remove_fillers
+  set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(GLOBAL_ROUTE_ADJUSTMENT)
+  global_route -start_incremental
+  dict for {tap_name nets} $repicked {
+    lassign $nets old_net new_net
+    set input [[$block findInst $tap_name] findITerm A]
+    $input disconnect
+    $input connect $new_net
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $::env(FLOW_DIR)/eco_repick_drc.rpt -verbose 1
+  set_thread_count $::env(FLOW_THREADS)
+  if {[file size $::env(FLOW_DIR)/eco_repick_drc.rpt] != 0} {
+    error "the memory clock re-pick left routing violations, see eco_repick_drc.rpt"
+  }
+  check_antennas
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  set base_spef $::env(FLOW_DIR)/eco_repick.spef
+  extract_to $base_spef
+  report_corners "After memory clock re-pick"
+  set nominal [lindex [summary_ps [core_clock_arrivals_ps [core_clock_register_pins] slow]] 2]
+}
+
 dict for {buffer pins} [memory_schedule] {
   set miss [worst_schedule_miss $pins $nominal]
   if {abs($miss) <= $::env(ECO_MEMORY_WINDOW_PS)} continue
@@ -254,7 +416,7 @@ if {[clean] || !$::env(ECO_METAL)} {
   if {![clean]} { puts "ECO: metal ECO left out (ECO_METAL 0) with violations remaining" }
   write_checkpoint eco
   # A copy keeps the date of its source, and make would then take the SPEF for out of date.
-  file copy -force $::env(FLOW_DIR)/route.spef $::env(FLOW_DIR)/eco.spef
+  file copy -force $base_spef $::env(FLOW_DIR)/eco.spef
   file mtime $::env(FLOW_DIR)/eco.spef [clock seconds]
   read_extraction $::env(FLOW_DIR)/eco.spef
   report_violations "After ECO, parasitics read again"
@@ -370,10 +532,7 @@ check_placement -verbose
 write_checkpoint eco
 
 # Extraction and routed timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/eco.spef
-read_extraction $::env(FLOW_DIR)/eco.spef
+extract_to $::env(FLOW_DIR)/eco.spef
 report_corners "After ECO"
 report_checks -path_delay max -corner slow -group_path_count 1 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 1 -digits 1
