@@ -148,7 +148,7 @@ ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN ECO_MEMORY_
 eco: $(FLOW_DIR)/eco.odb
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/route.spef flow/eco.tcl flow/common.tcl flow/flavour.tcl flow/clock_arrival.tcl $(SDC_FUNC) $(CLOCK_SCHEDULE),$(ECO_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/route.spef flow/eco.tcl flow/extract.tcl flow/common.tcl flow/flavour.tcl flow/clock_arrival.tcl $(SDC_FUNC) $(CLOCK_SCHEDULE),$(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef &: $(FLOW_DIR)/eco.stamp | $(LIBERTY)
 	@echo "eco"

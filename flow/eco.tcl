@@ -65,15 +65,12 @@ proc memory_tap {buffer} {
 
 set nominal [lindex [summary_ps [core_clock_arrivals_ps [core_clock_register_pins] slow]] 2]
 
-# Extraction of the routed database into a SPEF, read at both corners
-set extraction_corner_defined 0
-proc extract_to {spef} {
-  if {!$::extraction_corner_defined} {
-    define_process_corner -ext_model_index 0 X
-    set ::extraction_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+# Extraction of a written database into a SPEF in a session of its own, read here at both corners
+proc extract_to {db spef} {
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $db]} { error "extraction of $db wrote no $spef" }
   read_extraction $spef
 }
 set base_spef $::env(FLOW_DIR)/route.spef
@@ -220,8 +217,9 @@ if {[dict size $repicked]} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  write_checkpoint eco_repick
   set base_spef $::env(FLOW_DIR)/eco_repick.spef
-  extract_to $base_spef
+  extract_to $::env(FLOW_DIR)/eco_repick.odb $base_spef
   report_corners "After memory clock re-pick"
   set nominal [lindex [summary_ps [core_clock_arrivals_ps [core_clock_register_pins] slow]] 2]
 }
@@ -532,7 +530,7 @@ check_placement -verbose
 write_checkpoint eco
 
 # Extraction and routed timing
-extract_to $::env(FLOW_DIR)/eco.spef
+extract_to $::env(FLOW_DIR)/eco.odb $::env(FLOW_DIR)/eco.spef
 report_corners "After ECO"
 report_checks -path_delay max -corner slow -group_path_count 1 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 1 -digits 1
