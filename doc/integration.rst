@@ -4,13 +4,15 @@ Hawaiite-BGD integration notes
 ``hawaiite_bgd`` is one flat ASAP7 block with 16 SRAM macros, closed at 1.0625 GHz on ``core_clk``. These notes give
 what the chip needs in order to place, power, clock and time it. The figures below come from run ``release-1.0b``, a
 clean build from an empty build folder whose last stages ran at commit ``2b336fa``, and its final database, unless a
-section names run ``route-8``. Run ``route-8`` lays out the current RTL, which mends the late restart and the wait
-for a slot held by a passed fragment (*Hawaiite-BGD design review*, items S5a and S5b), with the flow of commit
-``3eecae0`` from the clock tree on. It reached a final database, sign-off and the views, but it is not signed off
-(see the last section). The ports, clocks, resets, constraints and pin positions are the same in both runs, and the
-pin table and the skew schedule table are generated from ``route-8``. The scan chain lengths and the other measured figures are
-those of release 1.0 unless stated. The behaviour at the ports
-is given in the *Hawaiite-BGD interface*.
+section names run ``route-9`` or ``route-8``. Run ``route-8`` lays out the current RTL, which mends the late
+restart and the wait for a slot held by a passed fragment (*Hawaiite-BGD design review*, items S5a and S5b), with
+the flow of commit ``3eecae0`` from the clock tree on, and it ran the full sign-off. Run ``route-9`` takes route-8's
+routed database through the timing ECO of commit ``2808e28``, the current flow, which moves one memory clock tap and
+routes the design again. It reached a final database, the project's own checks and the views, but the full sign-off
+has not run on it, so it is not signed off (see the last section). The ports, clocks, resets, constraints and pin
+positions are the same in all three runs, and the pin table and the skew schedule table are generated from
+``route-9``. The scan chain lengths and the other measured figures are those of release 1.0 unless stated. The
+behaviour at the ports is given in the *Hawaiite-BGD interface*.
 
 Views
 -----
@@ -319,14 +321,19 @@ assumed rather than taken from the macros, so the power and the IR drop are esti
 Sign-off and what was not run
 -----------------------------
 
-Sign-off of run ``route-8``, the current RTL, passed 26 checks and failed only on slack, on the open item of
-route-7's shift hold miss, which no longer applied and has been taken out. Slack then passed on its own on the same
-database. Setup and hold are met in both modes at SS, TT and FF
-(func +0.2 ps setup at SS and +0.7 ps hold at FF, shift +0.7 ps hold at FF), and the worst register clock pin reads
-23.3 ps of slew at TT against the limit of 60 ps. The project's own clock check passes insertion (344.3 ps at SS) and
-skew (53.9 ps at SS, 46.0 ps at FF), and misses the schedule at one pin: the clock of bank ``g_bank[1]`` is 15.6 ps
-late at SS against the limit of 15 ps (11.6 ps at FF). The latencies of the skew schedule table are that run's. The
-miss stands in ``signoff/pending``, and the run's record gives the figures of each check.
+The full sign-off has not run on the final database of run ``route-9``, the current RTL and flow. The sign-off
+command ran on it only in part (slack, clocks, electrical, corners and parasitics), and these passed: setup and hold
+are met in both modes at SS, TT and FF (func +0.5 ps setup at SS and +1.5 ps hold at FF, shift +1.5 ps hold at FF),
+and the worst clock pin reads 24.3 ps of slew at TT against the limit of 60 ps.
+The project's own clock check passes at both corners: insertion 339.5 ps at SS, skew 48.7 ps at SS and 41.9 ps at
+FF, and all 20 scheduled memory clock pins within 15 ps of the schedule (worst -8.8 ps at SS, at ``g_bank[1]``, and
+-13.3 ps at FF). The latencies of the skew schedule table are that run's.
+
+The last full sign-off ran on run ``route-8``'s final database, which differs from route-9's in ``g_bank[1]``'s
+clock tap, the routing and the flavours of a few cells. It passed 26 checks and failed only on slack, on a stale open item that
+has been taken out, and slack then passed on its own on the same database. Clock slew, signal slew, IR drop, DRC,
+LVS and equivalence passed, and ``g_bank[1]``'s clock was 15.6 ps late at SS against the limit of 15 ps, which
+route-9 mends.
 
 Sign-off of run ``release-1.0b`` passed every check except the clock slew limit below. Electrical passed when it
 was run again on the same database once its stale open item was taken out of the sign-off configuration. The views
