@@ -43,7 +43,7 @@ fill.
 | Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.38 Gb/s taken of 99.43 Gb/s offered over the same window, 5 beats waiting | bench `workload` (function checks at 263e855) |
 | Traffic after a fade with one carrier stopped in mid-fragment | at most the late limit plus three fragments lost, the rest delivered | 18 of 60 late, 42 delivered in order | bench `loss` (function checks at 263e855) |
 | A first line whose slot only a passed fragment holds | delivered, not dropped as a duplicate | 1 of 1 after an overrun skip, 9 of 9 after a late restart | bench `overrun`, `loss` (`overrun_slot`, `restart_slot`; function checks at 263e855) |
-| Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,685 | `route-7` placement (`place.log`), used by `route-8` |
+| Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,685 | `route-7` placement (`place.log`), used by `route-8` and `route-9` |
 | Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `route-8` `signoff` size |
 | Utilization outside the keep-out | 53% at the start | 53.0% at the floorplan, 53.0% placed (`route-5`, `check_floorplan.tcl`); 56.1% routed (`route-9`, `check_cells.tcl`) | as named |
 | Setup at SS and hold at FF after global route and repair | met | +20.1 ps, +4.1 ps (global-route parasitics) | `route-8` global route |
