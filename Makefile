@@ -475,7 +475,7 @@ xprop-bad: | $(LIBERTY)
 BENCH_BAD_DIR   ?= build/bench_bad
 BENCH_BAD_CASES := reset_gate_egress reset_gate_carrier reset_gate_ahb reset_flush_wait reset_take_split \
                    reset_host_sync carrier_ready_throttled timeout_bit5 spacing_stuck ack_sync_short \
-                   ahb_reset_request_okay ahb_reset_ack_okay restart_waits_open passed_slot_waits
+                   ahb_reset_request_okay ahb_reset_ack_okay restart_waits_open passed_slot_waits behind_half_space
 
 bench-bad: $(BENCH_BAD_CASES:%=bench-bad-%)
 	@echo "every planted fault was detected"
@@ -500,6 +500,8 @@ bench-bad-restart_waits_open:      BENCH_BAD_SAYS := ERROR restart behind an ope
 bench-bad-restart_waits_open:      BENCH_BAD_TEST := restart_open
 bench-bad-passed_slot_waits:       BENCH_BAD_SAYS := ERROR overrun beside an open fragment: .* was not delivered
 bench-bad-passed_slot_waits:       BENCH_BAD_TEST := overrun_slot
+bench-bad-behind_half_space:       BENCH_BAD_SAYS := ERROR CNT_LATE 3 and CNT_DUPLICATE [0-9]*, expected 4
+bench-bad-behind_half_space:       BENCH_BAD_TEST := errors
 
 bench-bad-%:
 	@rm -rf $(BENCH_BAD_DIR)/$* && mkdir -p $(BENCH_BAD_DIR)/$* && cp -r rtl $(BENCH_BAD_DIR)/$*

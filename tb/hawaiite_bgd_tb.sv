@@ -2167,10 +2167,13 @@ module hawaiite_bgd_tb;
     send(copy_frame(frame), 1, $realtime + 4.0 + 20 * BB_PERIOD);
     quiesce("open slot duplicate");
 
-    // late: released already, far behind, and more than half the sequence space ahead
+    // late: released already, far behind, exactly half the sequence space ahead of expected (behind by the serial
+    // order, (seq - expected) mod 65536 = 32768), and more than half ahead
     send(copy_frame(frame), 2);
     make_frames(frames, base - 16'd20000, 1, SIZE_MIXED);
     send(frames[0], 3);
+    make_frames(frames, model.expected + 16'h8000, 1, SIZE_MIXED);
+    send(frames[0], 0);
     make_frames(frames, base + 16'd40000, 1, SIZE_MIXED);
     send(frames[0], 1);
     quiesce("late");

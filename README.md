@@ -111,8 +111,9 @@ Sign-off's bench runs start from all zeros, except `resets`, `reset_sweep` and `
 state (`+verilator+rand+reset+2`, seeds 5, 6 and 7) with every reset at its minimum length. `make bench-bad` shows
 each reset gate's check, the workload's rate check, the register wait, the timeout and spacing of a skipped gap, the
 ERROR ending of a register write cut by a core reset, the late restart behind a fragment left open
-(`restart_open`) and the wait of a first line for a slot that only a passed fragment holds (`overrun_slot`) failing
-on patched RTL copies (tests/cases/), outside CI.
+(`restart_open`), the wait of a first line for a slot that only a passed fragment holds (`overrun_slot`) and the
+serial order's boundary, where a fragment exactly 32768 numbers ahead of `expected` is late (`errors`), failing on
+patched RTL copies (tests/cases/), outside CI.
 
 ## Layout of the repository
 
