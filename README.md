@@ -40,9 +40,9 @@ fill.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Egress beats while a backlog drains | at least 1000 per mille | 1000 per mille | bench `drain` |
-| Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.38 Gb/s taken of 99.43 Gb/s offered over the same window, 5 beats waiting | bench `workload` (function checks at 263e855) |
-| Traffic after a fade with one carrier stopped in mid-fragment | at most the late limit plus three fragments lost, the rest delivered | 18 of 60 late, 42 delivered in order | bench `loss` (function checks at 263e855) |
-| A first line whose slot only a passed fragment holds | delivered, not dropped as a duplicate | 1 of 1 after an overrun skip, 9 of 9 after a late restart | bench `overrun`, `loss` (`overrun_slot`, `restart_slot`; function checks at 263e855) |
+| Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.38 Gb/s taken of 99.43 Gb/s offered over the same window, 5 beats waiting | bench `workload` (function checks at 234fae2) |
+| Traffic after a fade with one carrier stopped in mid-fragment | at most the late limit plus three fragments lost, the rest delivered | 18 of 60 late, 42 delivered in order | bench `loss` (function checks at 234fae2) |
+| A first line whose slot only a passed fragment holds | delivered, not dropped as a duplicate | 1 of 1 after an overrun skip, 9 of 9 after a late restart | bench `overrun`, `loss` (`overrun_slot`, `restart_slot`; function checks at 234fae2) |
 | Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,685 | `route-7` placement (`place.log`), used by `route-8` and `route-9` |
 | Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `route-8` `signoff` size |
 | Utilization outside the keep-out | 53% at the start | 53.0% at the floorplan, 53.0% placed (`route-5`, `check_floorplan.tcl`); 56.1% routed (`route-9`, `check_cells.tcl`) | as named |
@@ -59,8 +59,8 @@ fill.
 | Clock slew | at most 60 ps | 24.3 ps at TT, 0 of 11,852 clock pins over (release-1.0b missed it at 103.2 ps) | `route-9` `signoff --only` clocks |
 | Signal slew | at most 320 ps | 0 pins over, worst 299.3 ps at SS | `route-9` `signoff --only` electrical |
 | Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist (3,026 shift cycles) | `route-9` final (`scan_shift_sim.sh`) |
-| RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (964 of 972 lines, 399 of 407 branches) | function checks at 263e855; `route-8` `signoff` coverage passes on the same RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` (FORMAL PASS at 263e855 and at 3eecae0) | function checks at 263e855; `route-8` `signoff` mutants pass with the same survivor |
+| RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (964 of 972 lines, 399 of 407 branches) | function checks at 234fae2; `route-8` `signoff` coverage passes on the same RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` (FORMAL PASS at 263e855 and at 3eecae0) | function checks at 234fae2; `route-8` `signoff` mutants pass with the same survivor |
 
 The global-route rows come from run `route-8`, built with the RTL of commit 5ad1f87 (the current RTL) and the flow
 of commit 3eecae0 from the clock tree stage on, on route-7's placement (the same netlist and placement scripts). Run
