@@ -2,16 +2,13 @@ Hawaiite-BGD integration notes
 ==============================
 
 ``hawaiite_bgd`` is one flat ASAP7 block with 16 SRAM macros, closed at 1.0625 GHz on ``core_clk``. These notes give
-what the chip needs in order to place, power, clock and time it. The figures below come from run ``release-1.0b``, a
-clean build from an empty build folder whose last stages ran at commit ``2b336fa``, and its final database, unless a
-section names run ``route-9`` or ``route-8``. Run ``route-8`` lays out the current RTL, which mends the late
-restart and the wait for a slot held by a passed fragment (*Hawaiite-BGD design review*, items S5a and S5b), with
-the flow of commit ``3eecae0`` from the clock tree on, and it ran the full sign-off. Run ``route-9`` takes route-8's
-routed database through the timing ECO of commit ``2808e28``, the current flow, which moves one memory clock tap and
-routes the design again. It reached a final database, the project's own checks and the views, but the full sign-off
-has not run on it, so it is not signed off (see the last section). The ports, clocks, resets, constraints and pin
-positions are the same in all three runs, and the pin table and the skew schedule table are generated from
-``route-9``. The scan chain lengths and the other measured figures are those of release 1.0 unless stated. The
+what the chip needs in order to place, power, clock and time it. The figures below come from run ``route-10``, one
+``make signoff`` from a clean checkout of commit ``edaed76`` with an empty build folder, and its final database,
+unless a section names run ``release-1.0b``. Run ``route-10`` lays out the current RTL, which mends the late restart
+and the wait for a slot held by a passed fragment (*Hawaiite-BGD design review*, items S5a and S5b), with the
+current flow, and ran the full sign-off on its final database (see the last section). The pin table and the skew
+schedule table are generated from ``route-10``. Figures that name run ``release-1.0b`` come from the release
+build of commit ``2b336fa``, whose ports, clocks, resets, constraints and pin positions are the same. The
 behaviour at the ports is given in the *Hawaiite-BGD interface*.
 
 Views
@@ -48,7 +45,7 @@ cell and an abstract with M9 blocked are rejected.
      - ``write_sdc`` after the SPEF of both corners is read
      - OpenSTA on the netlist and SPEF, at each corner
 
-In run ``release-1.0b`` every read-back passed. The netlist links 68,544 instances (16 of them macros) and 671 ports,
+In run ``route-10`` every read-back passed. The netlist links 69,371 instances (16 of them macros) and 671 ports,
 and the abstract gives 671 signal pins on their edges and layers, 26 M9 shapes each for ``VDD`` and ``VSS``, and the
 keep-out blocked on 20 layers. The mode SDCs stand alone. Their port budgets are already resolved to reference pins
 at the extracted mean clock arrival, so they need none of the sign-off helpers that the source constraints read.
@@ -64,38 +61,39 @@ Read back on the netlist and SPEF, they give the following worst slacks (ps).
      - Hold
    * - SS
      - func
-     - +9.6
-     - +19.8
+     - +0.5
+     - +24.3
    * - SS
      - shift
-     - +4,474.8
-     - +5.4
+     - +4,458.9
+     - +26.7
    * - FF
      - func
-     - +181.9
-     - +0.6
+     - +205.6
+     - +1.5
    * - FF
      - shift
-     - +4,604.1
-     - +0.6
+     - +4,603.4
+     - +4.2
 
 The timing models are written from the functional constraints without the fabric's driving cells, so that the chip
 applies its own. ``bb_clk``, ``core_clk`` and ``hclk`` carry their insertion delay as a clock-tree-path arc. In run
-``release-1.0b`` each model has 1,106 arcs on 666 of the 671 ports. The five ports without an arc are ``scan_clk``,
+``route-10`` each model has 1,106 arcs on 666 of the 671 ports. The five ports without an arc are ``scan_clk``,
 ``scan_en`` and ``scan_test_mode``, which func holds, ``ahb_htrans[0]``, which the logic never reads, and
 ``eg_tkeep[0]``, which is tied high.
 
-The SPEF annotates every net that has a load. In run ``release-1.0b`` each corner leaves 496 drivers without
-parasitics, and none of them drives anything, so there is no wire to extract. They are 495 dummy loads
-(``clkload*``) that the tree builder adds to balance its leaves, whose inputs load the tree and are annotated, and
-the unread input ``ahb_htrans[0]``.
+The SPEF annotates every net that has a load. In run ``route-10`` each corner leaves 465 drivers without
+parasitics, and none of them drives anything, so there is no wire to extract. They are 462 dummy loads
+(``clkload*``) that the tree builder adds to balance its leaves, whose inputs load the tree and are annotated, two
+buffers of the placement repair (``place12853`` and ``place13055``) whose outputs are left unloaded, and the unread
+input ``ahb_htrans[0]``.
 
 Outline and keep-out
 --------------------
 
 The block is a rectangle of 280 x 187 um. Its northeast corner, 70 x 62.333 um from (210, 124.667) to the corner, is
 kept out for the loop filter of the fabric PLL. Nothing of the block is inside it, and nothing of the chip may cross
-it. In the final database of run ``release-1.0b`` the floorplan check finds no cell, row, wire or strap in the
+it. In the final database of run ``route-10`` the floorplan check finds no cell, row, wire or strap in the
 keep-out. The abstract blocks every routing and cut layer from V0 to Pad over the keep-out, and M1 to M8 over the
 whole outline, since the block routes its signals on M1 to M7 and its own grid on M8. Outside the keep-out M9 carries
 only the block's supply pins, so the chip's grid can land on them.
@@ -121,7 +119,7 @@ followpins, as derived in the *Hawaiite-BGD specification*, Power grid and IR dr
 
 The static IR analysis takes the specification's macro power at full rate, 3 mW for each 256x128 macro and 1.5 mW for
 each other macro. The logic's power comes from the activity of the testbench's workload run, which carries 99.4 Gb/s
-of carrier traffic at the three functional clock rates. In run ``release-1.0b`` the power check gives 124.3 mW at TT on
+of carrier traffic at the three functional clock rates. In run ``route-10`` the power check gives 125.6 mW at TT on
 that run, and the analysis, taken at 0.7 V from the block's own M9 pins, gives a drop of 2.12% (14.8 mV) on ``VDD``
 and 2.49% (17.5 mV) on ``VSS``, against the specification's 3%. The worst tile on both rails is at the supply pins of
 the register file ``g_context[1]``. The chip must budget the drop of its own grid down to these pins separately,
@@ -174,7 +172,7 @@ effects of each reset in the *Hawaiite-BGD interface*, Resets.
 
 The port flags (``bgd_port_flag``, a flop with asynchronous set and reset) hold the egress and AHB handshakes idle
 from the instant their reset port is low, at power-up too, before any clock has run. A flag's set and reset pins are
-timed by recovery checks, which run ``release-1.0b`` meets with 836.6 ps to spare at SS. The timing tools do not time
+timed by recovery checks, which run ``route-10`` meets with 840.9 ps to spare at SS. The timing tools do not time
 a path through a flop's asynchronous set to its output, so the fall of a reset port reaches ``eg_tvalid``,
 ``ahb_hreadyout`` and ``ahb_hresp`` as an untimed event, within the flop's set-to-output delay and one gate. The
 carrier ports have no flag and close on ``bb_clk`` edges, so at power-up ``carN_ready`` is defined from the third
@@ -192,8 +190,8 @@ The block assumes the following of its neighbours:
 Port timing
 -----------
 
-Budgets are counted from the mean clock arrival at the registers of the port's clock (ps). In run ``release-1.0b``
-every port register lies within 10.4 ps (``bb_clk``), 2.6 ps (``hclk``) and 32.2 ps (``core_clk``) of that mean
+Budgets are counted from the mean clock arrival at the registers of the port's clock (ps). In run ``route-10``
+every port register lies within 11.6 ps (``bb_clk``), 2.2 ps (``hclk``) and 12.9 ps (``core_clk``) of that mean
 at SS. The constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input, a ``BUFx4_ASAP7_75t_R`` driving every
 clock port and 5 fF on every output.
 
@@ -249,7 +247,7 @@ Scan mode has two settings. ``scan_test_mode`` high selects ``scan_clk`` at ever
 write, and ``scan_en`` high then shifts the eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by location after global placement, by clock tree, with the small ``hclk`` and ``bb_clk`` trees first. A
 DLLx1 lockup latch (``scan_lockup_*``) joins the segments of two trees, and a synchronizer is kept whole within one
-chain and never at its end. In run ``release-1.0b`` the chains hold 11,843 of the 11,846 registers. The three flops
+chain and never at its end. In run ``route-10`` the chains hold 11,847 of the 11,850 registers. The three flops
 of the port flags are the only registers off the chains, because they have an asynchronous set and reset.
 
 Every scan flop (SDFH) passes its bit on through its inverting output, so a chain of odd length delivers
@@ -271,42 +269,42 @@ stage writes.
      - 1
      - as shifted in
    * - 1
-     - 1,480
+     - 1,481
      - ``bb_clk``, ``core_clk``
      - 1
-     - as shifted in
+     - inverted
    * - 2
      - 1,481
      - ``core_clk``
      - 0
      - inverted
    * - 3
-     - 1,480
+     - 1,481
      - ``core_clk``
      - 0
-     - as shifted in
+     - inverted
    * - 4
-     - 1,480
+     - 1,481
      - ``core_clk``
      - 0
-     - as shifted in
+     - inverted
    * - 5
      - 1,481
      - ``core_clk``
      - 0
      - inverted
    * - 6
-     - 1,480
+     - 1,481
      - ``core_clk``
      - 0
-     - as shifted in
+     - inverted
    * - 7
      - 1,481
      - ``core_clk``
      - 0
      - inverted
 
-The shift simulation passed all eight chains on the final netlist of run ``release-1.0b``, with no mismatch and no
+The shift simulation passed all eight chains on the final netlist of run ``route-10``, with no mismatch and no
 unknown bit in 3,026 shift cycles.
 
 Estimates
@@ -321,39 +319,27 @@ assumed rather than taken from the macros, so the power and the IR drop are esti
 Sign-off and what was not run
 -----------------------------
 
-The full sign-off has not run on the final database of run ``route-9``, the current RTL and flow. The sign-off
-command ran on it only in part (slack, clocks, electrical, corners and parasitics), and these passed: setup and hold
-are met in both modes at SS, TT and FF (func +0.5 ps setup at SS and +1.5 ps hold at FF, shift +1.5 ps hold at FF),
-and the worst clock pin reads 24.3 ps of slew at TT against the limit of 60 ps.
-The project's own clock check passes at both corners: insertion 339.5 ps at SS, skew 48.7 ps at SS and 41.9 ps at
-FF, and all 20 scheduled memory clock pins within 15 ps of the schedule (worst -8.8 ps at SS, at ``g_bank[1]``, and
+The full sign-off ran on the final database of run ``route-10`` and ended in SIGNOFF PASS: 27 checks passed, and
+lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge there. The lock comparison, which
+finds nothing to compare in a clone, passes on its own in the project checkout. Setup and hold are met in both modes
+at SS, TT and FF (func +0.5 ps setup at SS and +1.5 ps hold at FF, shift +1.5 ps hold at FF), the worst clock pin
+reads 24.3 ps of slew at TT against the limit of 60 ps, and the worst signal pin 299.3 ps at SS against 320 ps. The
+project's own clock check passes at both corners: insertion 339.5 ps at SS, skew 48.7 ps at SS and 41.9 ps at FF,
+and all 20 scheduled memory clock pins within 15 ps of the schedule (worst -8.8 ps at SS, at ``g_bank[1]``, and
 -13.3 ps at FF). The latencies of the skew schedule table are that run's.
 
-The last full sign-off ran on run ``route-8``'s final database, which differs from route-9's in ``g_bank[1]``'s
-clock tap, the routing and the flavours of a few cells. It passed 26 checks and failed only on slack, on a stale open item that
-has been taken out, and slack then passed on its own on the same database. Clock slew, signal slew, IR drop, DRC,
-LVS and equivalence passed, and ``g_bank[1]``'s clock was 15.6 ps late at SS against the limit of 15 ps, which
-route-9 mends.
-
-Sign-off of run ``release-1.0b`` passed every check except the clock slew limit below. Electrical passed when it
-was run again on the same database once its stale open item was taken out of the sign-off configuration. The views
-of release 1.0 were made from this database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 16 64
-
-   * - Check
-     - Limit
-     - Run ``release-1.0b``
-   * - Clock slew
-     - 60 ps
-     - 103.2 ps at TT at ``u_egress.capture[479]``, 8 of 11,848 clock pins over, on four leaves of the capture
-       clocks ``u_egress.g_capture[2]`` and ``[3]``
+Release 1.0 (run ``release-1.0b``) is not signed off: it missed the clock slew limit, with 103.2 ps at TT at
+``u_egress.capture[479]`` and 8 of 11,848 clock pins over, on four leaves of the capture clocks
+``u_egress.g_capture[2]`` and ``[3]``. Its views were made from that database, and its RTL lacks the mends of design
+review items S5a and S5b.
 
 The views have not been used at the chip level. No chip-level placement, routing, flat timing or IR analysis has
 read them, so the abstract's pin access and the timing models' accuracy against flat timing are unchecked. The kit
 has no antenna rules, so no antenna check was run and the abstract carries no antenna figures. The kit has no LVS
 deck either. Sign-off LVS traced the metal and vias of the GDS to the cells' pins without extracting devices, and
-took the macros as their LEF pins. Sign-off DRC ran on 107 of the die's 532 windows. The activity for power comes
-from a run without cell delays, so glitch power is left out.
+took the macros as their LEF pins. Sign-off DRC ran on 107 of the die's 532 windows,
+and its 42,817 markers in 19 rules that stock blocks also break are not judged. The activity for power comes
+from a run without cell delays, so glitch power is left out. The equivalence checks compare the netlist with scan_en and
+scan_test_mode held at 0 and leave the scan outputs out, and in the RTL comparison 12 of the 37,822 compare points
+(bits of ``u_decompressor.stage4_sum``) rest on 20,000 random cycles rather than a proof. The crossing check takes
+the two ``hresetn`` crossings as listed with their reason, without verifying them.

@@ -202,6 +202,16 @@ stage reached. Area is standard-cell area without taps and fill.
      - 0 (router); sign-off drc not run
      - 69,355 at final (no taps or fill)
      - 10,329
+   * - ``route-10``
+     - commit edaed76 (RTL of route-7, flow of route-9), one ``make signoff`` from an empty build folder
+     - final database, full sign-off, own checks, views
+     - +0.5 (sign-off, func at SS); +20.1 at global route
+     - 0
+     - +1.5 (sign-off, func and shift at FF); +4.1 at global route
+     - 0
+     - 0 (router); sign-off drc passes
+     - 69,355 at final (no taps or fill); 60,685 placed
+     - 10,329
 
 Records: ``placement.rst`` (the placement runs, the cell count and the outline), ``mutants-baseline.rst`` (the
 netlist simulation fault found by the mutants check), ``cts-trial.rst`` (the first clock tree trials),
@@ -215,4 +225,5 @@ scan clock chains) and ``release-1.0b.rst`` (the release run, the fanout bound a
 and the bank registers placed beside their banks) and ``route-6.rst`` (the channel leaves of the clock tree, routed,
 and the late memory clock of bank 4) and ``route-7.rst`` (the busy slot RTL to sign-off, the memory clock buffer
 trials, the wider register tree) and ``route-8.rst`` (the balance at every tree node and the memory clock taps, to
-sign-off) and ``route-9.rst`` (the memory clock re-pick in the timing ECO).
+sign-off) and ``route-9.rst`` (the memory clock re-pick in the timing ECO) and ``route-10.rst`` (the current RTL and flow
+from an empty build folder to sign-off).

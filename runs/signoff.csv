@@ -36,11 +36,11 @@ hawaiite_bgd,core_area_um2,51309.6
 hawaiite_bgd,die_area_um2,52360
 hawaiite_bgd,excepted_endpoints,1074
 hawaiite_bgd,exceptions,13
-hawaiite_bgd,hold_slack_ns,0.000696
+hawaiite_bgd,hold_slack_ns,0.001452
 hawaiite_bgd,max_delays_ns,0.941
 hawaiite_bgd,period_ns,0.941176
-hawaiite_bgd,power_mw,125.61
-hawaiite_bgd,setup_slack_ns,0.000214
+hawaiite_bgd,power_mw,125.611
+hawaiite_bgd,setup_slack_ns,0.000471
 hawaiite_bgd,synth_cells,61077
 hawaiite_bgd,timed_endpoints,51428
-hawaiite_bgd,wire_length_um,626082
+hawaiite_bgd,wire_length_um,626058

@@ -6,69 +6,59 @@ the fragments back into group sequence order, rebuilds each packet's IPv4 and UD
 sends the packets out on one 128-bit AXI4-Stream port at 1.0625 GHz. Flows are set up over AHB-Lite. It is one flat
 ASAP7 block (`hawaiite_bgd`) with 16 SRAM macros.
 
-![Routed design](runs/route-9.png)
+![Routed design](runs/route-10.png)
 
-The picture shows the final database of run `route-9`, with power nets hidden: the eight fragment banks along the
+The picture shows the final database of run `route-10`, with power nets hidden: the eight fragment banks along the
 south edge as four facing pairs, the static-chain pair and the descriptor and context macros in the northwest, and
-the northeast keep-out. The buses cross the bank row on M6 (light blue). The final database of release 1.0 is in `runs/route.png`, those of runs `route-7` and `route-8` in
-`runs/route-7.png` and `runs/route-8.png`, the routed
-databases of runs `route-5` and `route-6`, before their timing ECOs, in `runs/route-5.png` and `runs/route-6.png`,
-and the placed design of release 1.0 in `runs/place.png`.
+the northeast keep-out. The buses cross the bank row on M6 (light blue). The final database of release 1.0 is in
+`runs/route.png`, those of runs `route-7`, `route-8` and `route-9` in `runs/route-7.png`, `runs/route-8.png` and
+`runs/route-9.png`, the routed databases of runs `route-5` and `route-6`, before their timing ECOs, in
+`runs/route-5.png` and `runs/route-6.png`, and the placed design of release 1.0 in `runs/place.png`.
 
-**Status.** The design is not signed off: the `signoff` command has not yet run in full on the final database of the
-current flow. Run `route-9` (`runs/route-9.rst`) took route-8's routed database of the current RTL (the busy slot of
-design review S5b and the late restart of S5a) through the timing ECO on main, which moved the tap of `g_bank[1]`'s
-memory clock to an earlier tree net and routed the design again. On its final database the project's own clock
-check passes at both corners: insertion 339.5 ps at SS (limit 350 ps), skew 48.7 ps at SS and 41.9 ps at FF among
-the unscheduled sinks (limit 80 ps), and all 20 scheduled memory clock pins within 15 ps of the schedule (worst
--8.8 ps at SS, `g_bank[1]`, and -13.3 ps at FF). The cell check, scan shift and the read-back of every view pass
-on it too. The `signoff` command ran on it only in part (`signoff run --only
-slack,clocks,electrical,corners,parasitics`, which is no sign-off), and all five passed: setup and hold in both modes
-at SS, TT and FF (func +0.5 ps setup at SS and +1.5 ps hold at FF, shift +1.5 ps hold at FF), clock slew (24.3 ps at
-TT, limit 60 ps) and signal slew (worst 299.3 ps at SS, limit 320 ps). The full `signoff run --record`, with DRC, LVS, equivalence, IR drop and power, last ran on
-route-8's final database, which differs from route-9's in one clock tap, the routing and the flavours of a few cells: it
-passed 26 checks and failed only slack, on a stale pending row, and slack then passed on its own. Every figure in
-the table below names its run.
+**Status.** The design is signed off. Run `route-10` (`runs/route-10.rst`) is one `make signoff
+SIGNOFF_FLAGS=--record SCHEDULE_RUN=route-10` in a clean checkout of commit edaed76 with an empty build folder: the
+flow to GDS with its timing ECO, the whole `signoff` run and the project's own checks, on the current RTL (the busy
+slot of design review S5b and the late restart of S5a) and the current flow. The `signoff` run ended in SIGNOFF PASS
+(27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the lock
+comparison, which has nothing to compare in a clone, passes on its own in the project checkout. The project's own
+checks passed on the same final database: the clock check at SS and FF with the skew schedule, the cell check with
+the hold-buffer share, scan shift, the four-state reset check and the formal proof. Every figure in the table below
+names its run.
 
 The planned size was first estimated at 49,000 placed standard cells. No allowed ingress FIFO depth reaches it
-(59,359 cells at depth 6, 63,825 at depth 8), so the specification corrects it to about 61,000; run `route-7` placed
-60,685, and the final database of `route-9`, built on that placement, holds 69,355 standard cells without taps and
-fill.
+(59,359 cells at depth 6, 63,825 at depth 8), so the specification corrects it to about 61,000; run `route-10`
+placed 60,685, and its final database holds 69,355 standard cells without taps and fill.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Egress beats while a backlog drains | at least 1000 per mille | 1000 per mille | bench `drain` |
-| Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.38 Gb/s taken of 99.43 Gb/s offered over the same window, 5 beats waiting | bench `workload` (function checks at 234fae2) |
-| Traffic after a fade with one carrier stopped in mid-fragment | at most the late limit plus three fragments lost, the rest delivered | 18 of 60 late, 42 delivered in order | bench `loss` (function checks at 234fae2) |
-| A first line whose slot only a passed fragment holds | delivered, not dropped as a duplicate | 1 of 1 after an overrun skip, 9 of 9 after a late restart | bench `overrun`, `loss` (`overrun_slot`, `restart_slot`; function checks at 234fae2) |
-| Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,685 | `route-7` placement (`place.log`), used by `route-8` and `route-9` |
-| Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `route-8` `signoff` size |
-| Utilization outside the keep-out | 53% at the start | 53.0% at the floorplan, 53.0% placed (`route-5`, `check_floorplan.tcl`); 56.1% routed (`route-9`, `check_cells.tcl`) | as named |
-| Setup at SS and hold at FF after global route and repair | met | +20.1 ps, +4.1 ps (global-route parasitics) | `route-8` global route |
-| Setup and hold in both modes, SS and FF, routed and extracted | met | func: +0.5 ps setup at SS, +1.5 ps hold at FF; shift: +1.5 ps hold at FF | `route-9` `signoff --only` slack (route-8 full sign-off: +0.2, +0.7, +0.7 ps) |
-| core_clk insertion delay at every sink | at most 350 ps | 339.5 ps at SS, 240.2 ps at FF | `route-9` final (`check_clock.tcl`) |
-| Skew among unscheduled sinks | at most 80 ps | 48.7 ps at SS, 41.9 ps at FF | `route-9` final |
-| Scheduled offsets within 100 ps of nominal | met | largest 58.8 ps at SS | `route-9` final |
-| Latencies within 15 ps of the schedule, at SS and at FF | routed | 20 of 20 at SS (worst -8.8 ps, `g_bank[1]`), 20 of 20 at FF (worst -13.3 ps) | `route-9` final |
-| Hold buffers | under 10% of cell area after routing | 4.11% | `route-9` final (`check_cells.tcl`) |
-| SLVT share of cells | at most 32% | 4.00% | `route-9` final |
-| Static IR drop per rail | at most 3% | 2.12% VDD (14.8 mV), 2.49% VSS (17.5 mV); 125.6 mW at TT on the workload | `route-8` `signoff` ir, power |
-| DRC | no marker beyond a stock block's | pass on 107 of the 532 windows, 43,036 markers in 19 rules that stock blocks also break, which are not judged; router 0 | `route-8` `signoff` drc |
-| Clock slew | at most 60 ps | 24.3 ps at TT, 0 of 11,852 clock pins over (release-1.0b missed it at 103.2 ps) | `route-9` `signoff --only` clocks |
-| Signal slew | at most 320 ps | 0 pins over, worst 299.3 ps at SS | `route-9` `signoff --only` electrical |
-| Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist (3,026 shift cycles) | `route-9` final (`scan_shift_sim.sh`) |
-| RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (964 of 972 lines, 399 of 407 branches) | function checks at 234fae2; `route-8` `signoff` coverage passes on the same RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` (FORMAL PASS at 263e855 and at 3eecae0) | function checks at 234fae2; `route-8` `signoff` mutants pass with the same survivor |
+| Egress beats while a backlog drains | at least 1000 per mille | 1000 per mille | `route-10` `signoff` bench `drain` |
+| Carrier traffic taken, 33-byte fragments in the mix | the rate offered, at most one fragment per carrier left waiting | 99.38 Gb/s taken of 99.43 Gb/s offered over the same window, 5 beats waiting | `route-10` `signoff` bench `workload` |
+| Traffic after a fade with one carrier stopped in mid-fragment | at most the late limit plus three fragments lost, the rest delivered | 18 of 60 late, 42 delivered in order | `route-10` `signoff` bench `loss` |
+| A first line whose slot only a passed fragment holds | delivered, not dropped as a duplicate | 1 of 1 after an overrun skip, 9 of 9 after a late restart | `route-10` `signoff` bench `overrun`, `loss` (`overrun_slot`, `restart_slot`) |
+| Placed standard cells (no taps or fill) | first estimated at 49,000, corrected to about 61,000 | 60,685 | `route-10` placement (`place.log`) |
+| Die area | at most 52,400 um2 (locked goal) | 52,360 um2 (280 x 187 um) | `route-10` `signoff` size |
+| Utilization outside the keep-out | 53% at the start | 52.9% at the floorplan, 53.0% placed (`check_floorplan.tcl`); 56.1% routed (`check_cells.tcl`) | `route-10` |
+| Setup at SS and hold at FF after global route and repair | met | +20.1 ps, +4.1 ps (global-route parasitics) | `route-10` global route |
+| Setup and hold in both modes, SS and FF, routed and extracted | met | func: +0.5 ps setup at SS, +1.5 ps hold at FF; shift: +4,458.9 ps setup at SS, +1.5 ps hold at FF | `route-10` `signoff` slack |
+| core_clk insertion delay at every sink | at most 350 ps | 339.5 ps at SS, 240.2 ps at FF | `route-10` final (`check_clock.tcl`) |
+| Skew among unscheduled sinks | at most 80 ps | 48.7 ps at SS, 41.9 ps at FF | `route-10` final |
+| Scheduled offsets within 100 ps of nominal | met | largest 58.8 ps at SS | `route-10` final |
+| Latencies within 15 ps of the schedule, at SS and at FF | routed | 20 of 20 at SS (worst -8.8 ps, `g_bank[1]`), 20 of 20 at FF (worst -13.3 ps) | `route-10` final |
+| Hold buffers | under 10% of cell area after routing | 4.11% | `route-10` final (`check_cells.tcl`) |
+| SLVT share of cells | at most 32% | 4.00% | `route-10` final |
+| Static IR drop per rail | at most 3% | 2.12% VDD (14.8 mV), 2.49% VSS (17.5 mV); 125.6 mW at TT on the workload | `route-10` `signoff` ir, power |
+| DRC | no marker beyond a stock block's | pass, 258 rules on 107 of the 532 windows, 42,817 markers in 19 rules that stock blocks also break, which are not judged; router 0 | `route-10` `signoff` drc |
+| Clock slew | at most 60 ps | 24.3 ps at TT, 0 of 11,852 clock pins over (release-1.0b missed it at 103.2 ps) | `route-10` `signoff` clocks |
+| Signal slew | at most 320 ps | 0 pins over, worst 299.3 ps at SS | `route-10` `signoff` electrical |
+| Scan shift through every chain | all 8 chains | 8 chains pass on the final netlist (3,026 shift cycles) | `route-10` final (`scan_shift_sim.sh`) |
+| RTL coverage (lines, branches) | 90% | 99.2%, 98.0% (964 of 972 lines, 399 of 407 branches) | `route-10` `signoff` coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 in control logic; the one survivor, `bgd_egress.sv:78`, is proved equivalent by `make formal` (FORMAL PASS in `route-10`) | `route-10` `signoff` mutants |
 
-The global-route rows come from run `route-8`, built with the RTL of commit 5ad1f87 (the current RTL) and the flow
-of commit 3eecae0 from the clock tree stage on, on route-7's placement (the same netlist and placement scripts). Run
-`route-9` took route-8's routed database through the timing ECO of commit 2808e28 (the current flow), and the rows
-that name it come from its final database. Rows that name route-8's `signoff` come from the last full sign-off run,
-on route-8's final database. The utilization at the floorplan and at placement comes from `route-5`. Rows marked
-open stand in `signoff/pending`; every other row meets its target. Earlier runs are recorded in `runs/` (table in
-`runs/README.rst`).
+Every row comes from run `route-10`, built from commit edaed76, whose RTL is the function of commit 5ad1f87 and whose
+flow is that of commit 2808e28. Every row meets its target; `signoff/pending` holds only the project's own note on the
+surviving mutant. Earlier runs are recorded in `runs/` (table in `runs/README.rst`).
 
 ## Release 1.0
 
@@ -76,7 +66,7 @@ Release 1.0 is the block as built by run `release-1.0b` (`runs/release-1.0b.rst`
 signed off: it missed the clock slew limit at 8 pins on four clock leaves (103.2 ps at TT against 60 ps). Its RTL
 has the late restart fault of design review S5a (a carrier stopped in mid-fragment holds the restart back) and the
 duplicate drop of S5b (a first line whose slot only a passed fragment holds), which the RTL on main mends. No release
-has been made of the mended RTL; run `route-9` laid it out and is not yet signed off (see the status above). Built from
+has been made of the mended RTL; run `route-10` laid it out and signed it off (see the status above). Built from
 main, the items below come from the current RTL and flow. The release delivers:
 
 | Item | Where | Made by |
@@ -86,8 +76,8 @@ main, the items below come from the current RTL and flow. The release delivers:
 | Timing models at SS and FF | `build/views/hawaiite_bgd_slow.lib`, `_fast.lib` | `make views`, one session a corner |
 | Parasitics at SS and FF | `build/views/hawaiite_bgd_slow.spef`, `_fast.spef` | `make views`, one session a corner |
 | Constraints for `func` and `shift` | `build/views/hawaiite_bgd_func.sdc`, `_shift.sdc` | `make views` |
-| Skew schedule with measured latencies | `doc/clock_schedule.rst` | `make signoff SCHEDULE_RUN=route-9` (generated from run `route-9`) |
-| Integration notes and pin table | `doc/integration.rst`, `doc/pin_table.rst` | written; `make pin-table PIN_TABLE_RUN=route-9` (generated from run `route-9`) |
+| Skew schedule with measured latencies | `doc/clock_schedule.rst` | `make signoff SCHEDULE_RUN=route-10` (generated from run `route-10`) |
+| Integration notes and pin table | `doc/integration.rst`, `doc/pin_table.rst` | written; `make pin-table PIN_TABLE_RUN=route-10` (generated from run `route-10`) |
 
 `make signoff` builds everything from an empty `build/` and runs sign-off and the project's own checks, and `make
 views` then writes the views and reads each one back. The build folder is not committed.
