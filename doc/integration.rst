@@ -337,9 +337,9 @@ The views have not been used at the chip level. No chip-level placement, routing
 read them, so the abstract's pin access and the timing models' accuracy against flat timing are unchecked. The kit
 has no antenna rules, so no antenna check was run and the abstract carries no antenna figures. The kit has no LVS
 deck either. Sign-off LVS traced the metal and vias of the GDS to the cells' pins without extracting devices, and
-took the macros as their LEF pins. Sign-off DRC ran on 107 of the die's 532 windows,
-and its 42,817 markers in 19 rules that stock blocks also break are not judged. The activity for power comes
-from a run without cell delays, so glitch power is left out. The equivalence checks compare the netlist with scan_en and
-scan_test_mode held at 0 and leave the scan outputs out, and in the RTL comparison 12 of the 37,822 compare points
-(bits of ``u_decompressor.stage4_sum``) rest on 20,000 random cycles rather than a proof. The crossing check takes
-the two ``hresetn`` crossings as listed with their reason, without verifying them.
+took the macros as their LEF pins. Sign-off DRC ran on 107 of the die's 532 windows, and its 42,817 markers in 19
+rules that stock blocks also break are not judged. The activity for power comes from a run without cell delays, so
+glitch power is left out. The equivalence checks compare the netlist with ``scan_en`` and ``scan_test_mode`` held at
+0 and leave the scan outputs out, and in the RTL comparison 12 of the 37,822 compare points (bits of
+``u_decompressor.stage4_sum``) rest on 20,000 random cycles rather than a proof. The crossing check takes the two
+``hresetn`` crossings as listed with their reason, without verifying them.

@@ -140,7 +140,8 @@ Own checks
 ----------
 
 After the sign-off run the same make ran the project's own checks on the final database (``check-clock``,
-``clock-latency``, ``schedule-table``, ``check-cells``, ``scan-sim``, ``xprop`` and ``formal``). Every one passed, and the make ended with exit 0 after 4 h 37 min 54 s in all.
+``clock-latency``, ``schedule-table``, ``check-cells``, ``scan-sim``, ``xprop`` and ``formal``). Every one passed,
+and the make ended with exit 0 after 4 h 37 min 54 s in all.
 
 ``make check-clock``::
 
